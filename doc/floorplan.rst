@@ -4,7 +4,7 @@ Slice floorplan
 Floorplan
 ---------
 
-The slice master is a 144 by 98 um block, placed as NW in orientation R0 and
+The slice master is a 146 by 98 um block, placed as NW in orientation R0 and
 copied as NE (MY), SW (MX) and SE (R180). Its north edge faces the die edge
 and carries the fabric streams. Its east edge faces the column and carries
 every other functional port, the clock, the reset and scan. The west edge is
@@ -13,7 +13,7 @@ supply pins are the M6 straps.
 
 The core is inset from the die by 0.216 um on the sides and 0.27 um at the
 top and bottom, so that only the M6 straps reach the edge and become supply
-pins. That leaves 13,951 um2 of core.
+pins. That leaves 14,146 um2 of core.
 
 Size
 ~~~~
@@ -28,8 +28,8 @@ about 3,750 um2 of routed cells beside 2,247 um2 of register files. At 16
 channels the slice placed 4,533 um2 of cells there (62%) and carried
 5,165 um2 after the tree (68%), so 54% after routing needs at least
 (5,165 + 2,247) / 0.54 = 13,730 um2 of core. The outline is now 146 by 98 um,
-which keeps the die a 2:1 rectangle of 416 by 208 um with a 120 um column. The runs record the
-figures.
+which keeps the die a 2:1 rectangle of 416 by 208 um with a 120 um column.
+The runs record the figures.
 
 Local bank
 ~~~~~~~~~~
@@ -44,16 +44,16 @@ that one channel serves the lane over both rows:
 - lanes 0 and 1 face each other across the west channel (lane 0 in MY, lane
   1 in R0), and lanes 2 and 3 across the east channel
 - lanes 1 and 2 stand back to back, 0.06 um apart on the placement grid
-- the rows start on multiples of the M4 pitch, 38.88 um apart, so that every
-  macro pin lies on an M4 track, and the 5.28 um between them is a routing
+- the rows start on multiples of the M4 pitch, 41.04 um apart, so that every
+  macro pin lies on an M4 track, and the 7.44 um between them is a routing
   channel
 - the bank is flush with the core's west and south edges and takes 55.2 by
-  72.5 um, which leaves a 24 um strip above it for ingress and egress and the
-  east half for the channel table, the allocator and the pool interface
+  74.6 um, which leaves a 23 um strip above it for ingress, and the east
+  half for egress, the channel table, the allocator and the pool interface
 
-The macro placement script finds the macros by their master and pairs them into lanes by the
-net on ``wdata_in[0]``, so it follows the data flow and not the instance
-names.
+The macro placement script finds the macros by their master and pairs them
+into lanes by the net on ``wdata_in[0]``, so it follows the data flow and not
+the instance names.
 
 Channel width
 ~~~~~~~~~~~~~
@@ -104,7 +104,7 @@ Pins
    * - ``fab_out_*``
      - north
      - M5
-     - over the east half (74 to 142 um), above the egress output buffer
+     - over the east half (75 to 144 um), above the egress output buffer
    * - ``ovf_*``, ``pwr_ack``, ``palloc_*``, ``pfree_*``, ``clk``, ``rst_n``,
        ``scan_*``, ``cfg_*``, ``pool_lat_max``, ``rfl_*``, ``deq_*``,
        ``crd_hold``, ``prd_*``
@@ -126,7 +126,7 @@ slice on one M6 track, over the bank or the strip above it. The plan had the
 pins over the bank's height only, but there they took half of the M6 tracks
 that the bank's read data need to leave eastward, so they spread over the
 whole edge. A feedthrough's one repeater (``BUFx4``) stands at the slice's
-middle (x = 72 um), in the inner half, and is marked dont-touch so that
+middle (x = 73 um), in the inner half, and is marked dont-touch so that
 repair keeps the plan.
 
 In the mirrored copies the M6 pins keep their tracks only if the top places
@@ -140,10 +140,11 @@ Power grid
 - M1 and M2 rails on every row
 - M5 straps 0.12 um wide, a VDD and VSS pair every 5.4 um, across the whole
   slice and over the macros
-- M6 straps 0.288 um wide, a pair every 10.8 um. That is half the stock
-  density, because the feedthroughs need 928 free M6 tracks on each edge at
-  two tracks apart, and M6 is the only layer that runs east over the bank.
-  The M6 straps are the slice's supply pins.
+- M6 straps 0.16 um wide, a pair every 10.8 um. That is 28% of the
+  stock metal, because the feedthroughs need 928 free M6 tracks on each edge
+  at two tracks apart, and M6 is the only layer that runs east over the
+  bank. The M6 straps are the slice's supply pins, so their width barely
+  adds to the slice's own drop.
 - each macro's M4 supply bars are joined to the M5 straps above them
 
 The drop along M5 between two M6 straps grows with the M6 pitch, but the M1
@@ -165,9 +166,10 @@ Open points
   slice's 7,097 flops) and ingress do not fit above the bank together, so
   the bank's write and read data leave it eastward. Over the bank's east
   column only M6 runs east, and there global routing overflowed on every
-  outline tried, 160 by 108 um included.
-  The routing channel between the macro rows (``BANK_ROW_PITCH``) eased it
-  but did not clear it. Clearing it needs the bank's read and write logic
+  outline tried. Moving the fabric output pins east, narrower M6 straps and
+  the routing channel between the macro rows (``BANK_ROW_PITCH``) brought
+  the overflow from 5,972 (144 by 98 um) to 81 (146 by 98 um), but did not
+  clear it. We expect that clearing it needs the bank's read and write logic
   above the bank, as the plan assumed, or a bank whose pin channels open to
   the east, which is another arrangement than the plan's facing pairs.
 - The outline and the pin plan are shared with the top, so a change of

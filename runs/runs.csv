@@ -17,3 +17,6 @@ slice-144x98-place,2026-12-22,040f57c,cbuf_slice,global placement,6.5,0.0,-6.0,n
 slice-outline-144x98-b,2026-12-22,d205d70; slice 144 x 98 um,cbuf_slice,global placement,6.5,0.0,-6.0,not run,not run,28629,4721.9,50.5
 slice-144x98-grt,2026-12-22,040f57c,cbuf_slice,global route (failed with overflow),-0.2,-0.2,3.5,5972,not run,32657,5419.7,55.5
 top-place-6,2026-12-22,be9c8b0; 416 x 208 um; views of the placed 146 x 98 um slice,mastic_cbuf,detailed placement,-30.8,-140.8,-9.6,not run,not run,52071,8039.1,83.1
+slice-146x98-fab,2026-12-22,f700359,cbuf_slice,global route (failed with overflow),1.7,0.0,5.0,394,not run,32004,5370.9,54.4
+slice-146x98-m6,2026-12-22,f700359 with narrower M6 straps and rows 41.04 um apart,cbuf_slice,global route (failed with overflow),1.9,0.0,5.1,81,not run,32261,5390.1,54.5
+slice-146x98-rows,2026-12-22,f700359 with rows 43.2 um apart,cbuf_slice,global route (failed with overflow),1.2,0.0,6.0,126,not run,31902,5361.6,54.3

@@ -38,7 +38,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO = 1.08 1.08
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl
-BANK_ROW_PITCH ?= 38.88
+BANK_ROW_PITCH ?= 41.04
 export BANK_ROW_PITCH
 export PDN_TCL = $(SLICE_DIR)/pdn.tcl
 export POST_PDN_TCL = $(SLICE_DIR)/pins.tcl

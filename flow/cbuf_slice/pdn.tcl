@@ -6,14 +6,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STANDARD CELL GRID
 # Rails on M1 and M2 follow the rows. Straps on M5 and M6 carry the supply
-# over the whole slice, and the M6 straps are the slice's supply pins. M6 has
-# half the stock density, because the feedthroughs need its tracks over the
-# bank.
+# over the whole slice, and the M6 straps are the slice's supply pins. M6
+# straps are the narrowest above the minimum width and half as dense as the
+# stock grid, because M6 is the only layer that runs east over the bank, for
+# the feedthroughs and the bank's data. The straps are the pins, so their
+# width barely adds to the slice's own drop.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
