@@ -42,7 +42,8 @@ share their write data. We place each lane as a column of two macros, so
 that one channel serves the lane over both rows:
 
 - lanes 0 and 1 face each other across the west channel (lane 0 in MY, lane
-  1 in R0), and lanes 2 and 3 across the east channel
+  1 in R0), lane 2 (MY) faces the east channel, and lane 3 (MY) faces the
+  logic east of the bank
 - lanes 1 and 2 stand back to back, 0.06 um apart on the placement grid
 - the rows start on multiples of the M4 pitch, 41.04 um apart, so that every
   macro pin lies on an M4 track, and the 7.44 um between them is a routing

@@ -7,9 +7,13 @@ FLOW_CORES ?= 4
 # command line, with DFFHQx4 added because it has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# The platform sets MAKE_TRACKS too, so the project's tracks are also given
+# on the command line.
+FLOW_TRACKS = $(CURDIR)/flow/common/tracks.tcl
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)" SCAN_ENABLE_FREE=1
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" SCAN_ENABLE_FREE=1 MAKE_TRACKS=$(FLOW_TRACKS)
 
 # SLICE
 SLICE_CONFIG = $(CURDIR)/flow/cbuf_slice/config.mk
@@ -47,8 +51,8 @@ slice-final:
 # One session for each corner, because a session with both loaded gives the
 # fast view the slow clock-to-output.
 slice-abstract: slice-final
-	for corner in WC BC; do \
-	  $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	for corner in WC TC BC; do \
+	  $(SLICE_FLOW) -f $(CURDIR)/flow/common/typical.mk run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner || exit 1; \
 	done
 

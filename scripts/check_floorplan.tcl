@@ -74,8 +74,9 @@ foreach inst $macros {
 }
 item macro-side $outer "all register files fixed in the outer (west) half"
 
-# Rows of the bank, west to east: MY, R0, MY, R0, with pins facing across a
-# channel and backs abutting.
+# Rows of the bank, west to east: MY, R0, MY, MY. The first two face across
+# the west channel with lane 1's back against lane 2, lane 2 faces the east
+# channel and lane 3 faces the logic.
 set rows {}
 foreach inst $macros {
   dict lappend rows [[$inst getBBox] yMin] $inst
@@ -88,7 +89,7 @@ dict for {y members} $rows {
   foreach inst $members {
     lappend orientations [$inst getOrient]
   }
-  if {$orientations ne {MY R0 MY R0}} {
+  if {$orientations ne {MY R0 MY MY}} {
     set facing 0
     append detail " row at [microns $y] um is $orientations;"
     continue
@@ -106,7 +107,7 @@ dict for {y members} $rows {
     append detail " backs [format %.2f $back] um apart at [microns $y] um;"
   }
 }
-item macro-orientation $facing [expr {$facing ? "[dict size $rows] rows of facing pairs (MY R0 MY R0)" : [string trim $detail]}]
+item macro-orientation $facing [expr {$facing ? "[dict size $rows] rows of MY R0 MY MY" : [string trim $detail]}]
 
 # Keep-outs: no row and no standard cell within the halo of a macro.
 set halo_dbu [ord::microns_to_dbu $halo]

@@ -2,9 +2,11 @@
 # The eight register files form four lanes of 64 bits, and the two macros of
 # a lane (word rows 0 and 1) share their write data nets. Each lane is a
 # column, so that its pins face one channel over both rows. Lanes 0 and 1
-# face each other across the west channel (MY beside R0), and lanes 2 and 3
-# across the east one. The bank is flush with the outer (west) and south
-# edges, leaving the strip above it to ingress and egress.
+# face each other across the west channel (MY beside R0), lane 2 faces the
+# east channel, and lane 3 faces the logic. The bank is flush with the outer
+# (west) and south edges, leaving the strip above it to ingress and egress.
+# Lane 3 turned east because over a macro only M6 runs east, and its nets
+# crossing its own column overflowed global routing there.
 set block [ord::get_db_block]
 set macros {}
 foreach inst [$block getInsts] {
@@ -38,7 +40,7 @@ set columns [list \
   [list $west MY] \
   [list [expr {$west + $macro_width + $channel}] R0] \
   [list [expr {$west + 2 * $macro_width + $channel}] MY] \
-  [list [expr {$west + 3 * $macro_width + 2 * $channel}] R0]]
+  [list [expr {$west + 3 * $macro_width + 2 * $channel}] MY]]
 
 # ROWS
 # Both rows start on a multiple of the M4 pitch, so that every pin lies on an
