@@ -56,7 +56,16 @@
   "seconds": 40,
   "instance": "dut.u_slice_nw",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=reset_core",
+   "+test=reset_lite",
+   "+test=regs",
+   "+test=pool",
+   "+test=spill",
+   "+test=credit",
+   "+test=local",
+   "+test=stress +seed=1",
+   "+test=stress +seed=2"
   ]
  },
  "spec": "doc/interface.rst",

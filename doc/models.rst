@@ -393,7 +393,7 @@ Reference model
 ---------------
 
 ``model/cbuf_model.py`` is a transaction-level model of the whole block in
-Python (standard library only). It holds the four slices with 32 channels
+Python (standard library only). It holds the four slices with 16 channels
 each, their local banks of 64 segments, the pool of 128 segments with the
 tenant quotas and a refill reserve of one segment for each slice, the DRAM
 rings, one credit event per dequeue and the register map with its reset

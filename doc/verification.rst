@@ -118,12 +118,14 @@ Runs
        ``rst_n`` while a write is pending in the core and a read is offered,
        flits offered through the reset and the reconfiguration, the pool filled
        again at once, the spilled channels spilled again, then a second
-       ``rst_n`` with a write and a read offered in the first cycle after it
+       ``rst_n`` with a write and a read offered in the first cycle after it,
+       then ``rst_n`` while the core answers a ``CH_STATUS`` read, and again
+       while a write response waits for ``bready``
      - SLVERR for the pending write, reset values of the registers and of
        ``CH_STATUS`` of every channel used, no stale flit, no transfer before
        ``CTRL.ENABLE``, no memory write before the rings are set, pool
        accounting after refill, rings written from slot 0 again, first-cycle
-       acceptance
+       acceptance, SLVERR for the read and the held write response
      - R12, R13, R15, S4
    * - ``+test=reset_lite``
      - local, pool and spill traffic with random back-pressure and credits,
@@ -135,11 +137,14 @@ Runs
      - every register, five data patterns, partial strobes, unmapped and
        unaligned addresses (some of which alias mapped ones in their low bits),
        writes to read-only registers, same-address write and read together and
-       one cycle apart, ``CTRL.ENABLE`` cleared and set in traffic, B and R
-       SLVERR from memory
+       one cycle apart, ``CH_CFG`` of all 64 channels written with a value of
+       its own, then one local segment and an equal tenant share for every
+       channel with five flits in each, ``CTRL.ENABLE`` cleared and set in
+       traffic, B and R SLVERR from memory
      - read-back against the model, ``RING_LOG2`` held to 4 to 12, SLVERR and
-       no side effect, ``STATUS.WERR`` and ``RERR`` set and cleared only by a
-       write of 1
+       no side effect, POOL mode and five readable flits in the ``CH_STATUS``
+       of every channel, ``TENANT_USED`` of every tenant, ``STATUS.WERR`` and
+       ``RERR`` set and cleared only by a write of 1
      - S4
    * - ``+test=pool``
      - one channel draining 56 flits from the pool alone, a pool write of slice 0
@@ -265,6 +270,10 @@ Where the specification leaves a choice, the bench takes the reading below.
   after ``rst_n``.
 * The credit message holds ``crd_valid`` and ``crd_data`` until ``crd_ready``, as
   on any valid/ready port.
+* The AXI4-Lite valids are low in every cycle that ends with ``rst_n`` low. A
+  response that was held through a core reset may be taken at the first edge
+  that samples ``rst_n`` high, because ``rst_n`` cuts the valids directly
+  (design plan, section Clocks and resets), and it must be SLVERR.
 
 What is not covered
 -------------------

@@ -4,7 +4,7 @@ from collections import deque
 
 # SIZES
 SLICES = 4
-CHANNELS = 32
+CHANNELS = 16
 LOCAL_SEGMENTS = 64
 POOL_SEGMENTS = 128
 WORDS = 4
@@ -78,6 +78,11 @@ class Block:
         self.tenant_used = [0] * TENANTS
         self.reserve_used = [0] * SLICES
 
+    def channel(self, slice_number, channel_number):
+        if not (0 <= slice_number < SLICES and 0 <= channel_number < CHANNELS):
+            raise CaseError(f"no channel {channel_number} in slice {slice_number}")
+        return self.channels[slice_number][channel_number]
+
     # POOL ALLOCATOR
 
     def unused_reserve(self):
@@ -114,7 +119,7 @@ class Block:
     def send(self, slice_number, channel_number, data):
         if not self.enable:
             raise CaseError("flit sent while CTRL.ENABLE is 0 would wait at the input")
-        channel = self.channels[slice_number][channel_number]
+        channel = self.channel(slice_number, channel_number)
 
         if channel.mode == LOCAL:
             tail = channel.local[-1] if channel.local else None
@@ -184,7 +189,7 @@ class Block:
     # EGRESS
 
     def dequeue(self, slice_number, channel_number):
-        channel = self.channels[slice_number][channel_number]
+        channel = self.channel(slice_number, channel_number)
         self.settle()
         if not channel.order:
             raise CaseError(f"channel {slice_number} {channel_number} has no flit to drain")
@@ -212,7 +217,7 @@ class Block:
                 and channel.pool and channel.pool[-1] is segment)
 
     def drain(self, slice_number, channel_number, count=None):
-        channel = self.channels[slice_number][channel_number]
+        channel = self.channel(slice_number, channel_number)
         taken = 0
         while count is None or taken < count:
             self.settle()
@@ -367,7 +372,7 @@ def run_case(lines, out=sys.stdout):
             elif command == "expect":
                 kind = arguments[0]
                 slice_number, channel_number = number(arguments[1]), number(arguments[2])
-                channel = block.channels[slice_number][channel_number]
+                channel = block.channel(slice_number, channel_number)
                 block.settle()
                 if kind == "out":
                     check(line_number, f"output of {slice_number} {channel_number}",

@@ -18,7 +18,11 @@ module cbuf_local_bank
   localparam int COLUMNS = FLIT_W / 64;
 
   logic [ROWS-1:0][FLIT_W-1:0] row_data;
-  logic                        rd_row;
+
+  // One copy of the row select for each column, since a single register
+  // driving all 256 read multiplexers missed setup after routing. The
+  // attribute on each copy keeps synthesis from merging them.
+  logic [COLUMNS-1:0] rd_row;
 
   // MACRO ARRAY
   // Address bit 7 selects the row, so segments 0 to 31 sit in row 0 and 32 to 63 in row 1.
@@ -37,14 +41,19 @@ module cbuf_local_bank
   end
 
   // READ ROW
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rd_row <= 1'b0;
-    end else if (rd_en) begin
-      rd_row <= rd_addr[7];
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_row_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rd_row[column] <= 1'b0;
+      end else if (rd_en) begin
+        rd_row[column] <= rd_addr[7];
+      end
     end
   end
 
-  assign rd_data = row_data[rd_row];
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_read
+    assign rd_data[column*64 +: 64] = row_data[rd_row[column]][column*64 +: 64];
+  end
 
 endmodule

@@ -20,3 +20,4 @@ top-place-6,2026-12-22,be9c8b0; 416 x 208 um; views of the placed 146 x 98 um sl
 slice-146x98-fab,2026-12-22,f700359,cbuf_slice,global route (failed with overflow),1.7,0.0,5.0,394,not run,32004,5370.9,54.4
 slice-146x98-m6,2026-12-22,f700359 with narrower M6 straps and rows 41.04 um apart,cbuf_slice,global route (failed with overflow),1.9,0.0,5.1,81,not run,32261,5390.1,54.5
 slice-146x98-rows,2026-12-22,f700359 with rows 43.2 um apart,cbuf_slice,global route (failed with overflow),1.2,0.0,6.0,126,not run,31902,5361.6,54.3
+slice-pass1,2026-12-22,5dfb8d2; lane 3 facing the logic; tracks for mirrored copies,cbuf_slice,GDS (flow's extraction),-159.2,-12606.9,1.8,0,0,32107,5382.5,54.4

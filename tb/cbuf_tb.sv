@@ -686,19 +686,23 @@ module cbuf_tb;
 
   always @(posedge clk_axil) begin
     bit in_reset;
-    bit after_reset_edge;
+    bit valid_cut;
     bit live;
+    bit answering;
     bit steady;
     int writes;
     in_reset = reset_seen && ((!rst_n && !lite_rst_last) || (!rst_axil_n && !lite_rst_axil_last));
-    after_reset_edge = reset_seen && (!lite_rst_last || !lite_rst_axil_last);
+    // rst_n cuts the response valids directly, so a response held through a core reset
+    // may be taken at the edge that first samples rst_n high.
+    valid_cut = reset_seen && (!rst_n || !lite_rst_axil_last);
     live = reset_seen && lite_rst_last && lite_rst_axil_last;
+    answering = reset_seen && rst_n && lite_rst_axil_last;
     steady = live && rst_n && rst_axil_n;
 
     // RESET STATE
     if (in_reset && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0))
       fail("AXI4-Lite ready high while a reset is asserted");
-    if (after_reset_edge && (axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0))
+    if (valid_cut && (axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0))
       fail("AXI4-Lite response valid high while a reset is asserted");
 
     // HELD RESPONSES
@@ -718,13 +722,13 @@ module cbuf_tb;
         lite_ar_taken++;
     end
     writes = (lite_aw_taken < lite_w_taken) ? lite_aw_taken : lite_w_taken;
-    if (live && axil_bvalid === 1'b1 && lite_b_seen >= writes)
+    if (answering && axil_bvalid === 1'b1 && lite_b_seen >= writes)
       fail("write response without a write request");
-    if (live && axil_rvalid === 1'b1 && lite_r_seen >= lite_ar_taken)
+    if (answering && axil_rvalid === 1'b1 && lite_r_seen >= lite_ar_taken)
       fail("read response without a read request");
-    if (live && axil_bvalid && axil_bready)
+    if (answering && axil_bvalid && axil_bready)
       lite_b_seen++;
-    if (live && axil_rvalid && axil_rready)
+    if (answering && axil_rvalid && axil_rready)
       lite_r_seen++;
 
     // A reset of the AXI4-Lite side drops every transaction in progress.
@@ -1584,6 +1588,8 @@ module cbuf_tb;
   task automatic test_reset_core();
     logic [31:0] data;
     int writes_before;
+    int reads_before;
+    int slverr_before;
     int latency;
     int segments;
     int partial;
@@ -1710,6 +1716,48 @@ module cbuf_tb;
         top_up(port, channel);
     drain(3000, "after second rst_n");
     check_pool_empty("after second rst_n", 0);
+
+    // A CH_STATUS read that the core is answering when rst_n is asserted. One clk_axil edge
+    // after the read is taken, it has left the AXI4-Lite side.
+    slverr_before = lite_slverr_after_reset;
+    reads_before = lite_reads_taken;
+    background_done = 0;
+    fork
+      begin
+        reg_read(ch_status_address(2, 5), background_data);
+        background_done++;
+      end
+    join_none
+    wait (lite_reads_taken != reads_before);
+    @(posedge clk_axil);
+    core_reset_assert();
+    wait_cycles(6);
+    core_reset_release();
+    wait (background_done == 1);
+    if (lite_slverr_after_reset != slverr_before + 1)
+      fail("reset_core: CH_STATUS read in the core at rst_n not answered with SLVERR");
+
+    // A write response held by bready when rst_n is asserted
+    slverr_before = lite_slverr_after_reset;
+    lite_ready_mode = READY_RANDOM;
+    lite_ready_pct = 0;
+    fork
+      begin
+        reg_write(ADDR_TENANT_QUOTA + 16'(4 * 4), 9);
+        background_done++;
+      end
+    join_none
+    wait (axil_bvalid === 1'b1);
+    wait_cycles(4);
+    core_reset_assert();
+    wait_cycles(6);
+    core_reset_release();
+    lite_ready_mode = READY_ON;
+    lite_ready_pct = 100;
+    wait (background_done == 2);
+    if (lite_slverr_after_reset != slverr_before + 1)
+      fail("reset_core: write response held at rst_n not answered with SLVERR");
+    check_reset_values("after rst_n with responses pending");
   endtask
 
   // AXI4-LITE RESET
@@ -1964,6 +2012,43 @@ module cbuf_tb;
       reg_write(ch_cfg_address(round % PORTS, round), 32'($urandom) & 32'h0000_073F);
       reg_read(ch_cfg_address(round % PORTS, round), data);
     end
+
+    // CH_CFG of every channel, all values different
+    for (int port = 0; port < PORTS; port++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        set_channel(port, channel, port * CHANNELS + channel + 1, (port + channel + 3) % TENANTS);
+    for (int port = 0; port < PORTS; port++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        reg_read(ch_cfg_address(port, channel), data);
+
+    // CH_CFG of every channel in use. With one local segment, the fifth flit of a channel
+    // takes a pool segment of its tenant, and every tenant quota is exactly its share.
+    lite_ready_mode = READY_ON;
+    set_rings(RING_BASE, 4);
+    configure_tenants(PORTS * CHANNELS / TENANTS);
+    for (int port = 0; port < PORTS; port++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        set_channel(port, channel, 1, (port + channel) % TENANTS);
+    freeze(1);
+    set_enable(1);
+    for (int port = 0; port < PORTS; port++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        send(port, channel, 5);
+    for (int port = 0; port < PORTS; port++)
+      wait_port_sent(port, 2000, "every channel configured");
+    wait_cycles(40);
+    for (int port = 0; port < PORTS; port++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        check_channel_status(port, channel, MODE_POOL, 5, 5, 0, 0, "every channel configured");
+    for (int tenant = 0; tenant < TENANTS; tenant++)
+      reg_expect(ADDR_TENANT_USED + 16'(4 * tenant), PORTS * CHANNELS / TENANTS, "every channel configured");
+    reg_expect(ADDR_STATUS, PSEGS - PORTS * CHANNELS, "every channel configured");
+    freeze(0);
+    for (int port = 0; port < PORTS; port++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        top_up(port, channel);
+    drain(4000, "every channel configured");
+    check_pool_empty("every channel configured");
 
     // CTRL.ENABLE gates the fabric inputs
     lite_ready_mode = READY_ON;

@@ -110,7 +110,7 @@ module cbuf_tb_memory
 
   longint            cycle = 0;
   bit                reset_seen = 0;
-  logic              rst_last = 0;
+  logic              rst_last = 1;                  // the outputs are checked from the second edge of a reset
   int                error_limit = 20;
 
   logic              aw_last_valid = 0;

@@ -57,14 +57,21 @@ export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
 export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold inside a block reads 4 to 6 ps worse in flat timing than alone.
+# Hold inside a block reads 4 to 6 ps worse in flat timing than alone. A
+# margin of 20 ps cost 8,580 hold buffers, mostly on scan links, so the
+# inputs get theirs from REPAIR_SDC instead.
 export HOLD_SLACK_MARGIN = 6
 export HOLD_BUFFER_PERCENT = 40
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 10
+export REPAIR_SDC = $(SLICE_DIR)/repair.sdc
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/global_route.tcl
+# The worst-slack nets, the feedthroughs first, keep their tracks when the
+# router removes overflow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 5
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

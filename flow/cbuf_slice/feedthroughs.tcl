@@ -49,4 +49,5 @@ foreach input [$block getBTerms] {
   $net setDoNotTouch 1
   incr count
 }
+global_connect
 puts "feedthrough repeaters: $count"

@@ -53,6 +53,7 @@ if {$parked ne "NULL"} {
     puts "$name clocked from [$chosen getName]"
   }
   odb::dbNet_destroy $parked
+  global_connect
 }
 
 # CLOCK ROUTING RULES
@@ -91,6 +92,9 @@ puts "clock routing rules: kept on $kept root nets, dropped from $dropped"
 # Port delays now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
+if {[info exists ::env(REPAIR_SDC)]} {
+  read_sdc $::env(REPAIR_SDC)
+}
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1

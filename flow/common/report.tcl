@@ -5,7 +5,18 @@ load_design $stem.odb [file tail $sdc]
 if {$stage >= 4} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+# Routed stages read the flow's extracted parasitics, earlier ones estimate.
+set spef $::env(RESULTS_DIR)/$stem.spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set parasitics "extracted"
+} elseif {$stage >= 5} {
+  estimate_parasitics -global_routing
+  set parasitics "global route"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement"
+}
 
 # CELLS
 set block [ord::get_db_block]
@@ -22,8 +33,10 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+  } elseif {[string match TAPCELL* $name]} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[string match FILLER* $name] || [string match DECAP* $name]} {
+    continue
   } else {
     incr cells
     set cell_area [expr {$cell_area + $area}]
@@ -47,9 +60,9 @@ puts [format "report %s: utilization %.1f%% (cells, taps and macros over %.0f um
 
 # TIMING
 foreach corner {WC BC} {
-  puts [format "report %s: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stem $corner \
+  puts [format "report %s: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (%s parasitics)" $stem $corner \
     [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-    [worst_slack -corner $corner -min]]
+    [worst_slack -corner $corner -min] $parasitics]
 }
 report_checks -path_delay max -corner WC -group_path_count 5 -format end
 report_checks -path_delay max -corner WC -from [all_registers] -to [all_registers] -group_path_count 5 -format end

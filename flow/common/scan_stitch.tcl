@@ -129,7 +129,22 @@ dict for {clock members} $flops {
   foreach chain $chains {
     set first [expr {($part * $total) / [llength $chains]}]
     set last [expr {(($part + 1) * $total) / [llength $chains] - 1}]
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # The ports were buffered before the chains existed, so the scan input
+    # gets its buffer here, at the chain's first flop.
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set port_net [$port getNet]
+    if {$port_net eq "NULL"} {
+      set port_net [odb::dbNet_create $block "scan_in_$chain"]
+      $port connect $port_net
+    }
+    set head [odb::dbInst_create $block $buffer "scan_in_buffer_$chain"]
+    [$head findITerm A] connect $port_net
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$head findITerm Y] connect $previous
+    lassign [[lindex $members $first 2] getLocation] x y
+    $head setLocation $x $y
+    $head setPlacementStatus PLACED
+
     for {set index $first} {$index <= $last} {incr index} {
       set inst [lindex $members $index 2]
       set scan_input [$inst findITerm SI]
@@ -162,3 +177,4 @@ dict for {clock members} $flops {
     incr part
   }
 }
+global_connect
