@@ -4,13 +4,13 @@ export TMPDIR := /tmp
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
-.PHONY: ci check-function check-early check-floorplan model model-test signoff views clean
+.PHONY: ci check-function check-early check-floorplan model model-test signoff signoff-slice signoff-top own-checks views clean
 
 # CONTINUOUS INTEGRATION
 ci: check-function slice-place check-floorplan check-floorplan-selftest check-early model-test
 
 check-function:
-	$(SIGNOFF) run signoff/mastic_cbuf.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function
+	$(SIGNOFF) run signoff/mastic_cbuf.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci-function
 
 check-early: slice-place top-synth
 	$(SIGNOFF) run signoff/cbuf_slice.toml --early $(SLICE_PLACED_ODB) --out build/signoff/ci-early-slice
@@ -23,9 +23,42 @@ model:
 model-test:
 	$(PYTHON) -m unittest -v model/test_cbuf_model.py
 
+# SIGN-OFF
+# Every level from its sources to GDS, the slice first, then the command at
+# each level and the project's own checks. The top's levels check reads the
+# slice's run in build/signoff/cbuf_slice.
+signoff: signoff-slice signoff-top own-checks
+
+signoff-slice: slice-abstract
+	$(SIGNOFF) run signoff/cbuf_slice.toml -j 6 --out build/signoff/cbuf_slice
+
+signoff-top: signoff-slice top-final
+	$(SIGNOFF) run signoff/mastic_cbuf.toml -j 6 --out build/signoff/mastic_cbuf
+
+own-checks: signoff-top
+	$(MAKE) -k check-xprop check-vt check-outline check-bus-plan check-selftest \
+	  check-scan-shift check-latency check-flat-timing check-idle-power
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels.
+VIEWS = build/views
+views: slice-abstract top-final
+	mkdir -p $(VIEWS)/cbuf_slice $(VIEWS)/mastic_cbuf
+	cp $(SLICE_RESULTS)/6_final.gds $(VIEWS)/cbuf_slice/cbuf_slice.gds
+	cp $(SLICE_RESULTS)/cbuf_slice.lef $(SLICE_RESULTS)/cbuf_slice_{WC,TC,BC}.lib $(VIEWS)/cbuf_slice/
+	cp $(SLICE_RESULTS)/6_final.v $(VIEWS)/cbuf_slice/cbuf_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(VIEWS)/cbuf_slice/cbuf_slice.spef
+	cp $(SLICE_RESULTS)/6_final.sdc $(VIEWS)/cbuf_slice/cbuf_slice.sdc
+	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/mastic_cbuf/mastic_cbuf.gds
+	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/mastic_cbuf/mastic_cbuf.v
+	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/mastic_cbuf/mastic_cbuf.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(VIEWS)/mastic_cbuf/mastic_cbuf.sdc
+
 -include flow/flow.mk
 -include flow/top.mk
 -include scripts/checks.mk
+-include scripts/gatesim.mk
+-include scripts/signoff_extra.mk
 
 clean:
 	rm -rf build/*

@@ -964,6 +964,32 @@ module cbuf_spill
 
   assign mem_rready = responses_ready;
 
+  // READ BEAT REGISTER
+  // mem_rvalid reaches the top through a slice's feedthrough late in the
+  // cycle, too late to enable the read buffer's clock gates, so each beat is
+  // registered first. The beat's data is loaded only while a read burst is
+  // outstanding, an enable that comes from flops. A beat in this register is
+  // still counted as in flight by the read credits.
+  logic                                     rbeat_valid;
+  logic [FLIT_W-1:0]                        rbeat_data;
+  logic [1:0]                               rbeat_resp;
+  logic                                     read_burst_any;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rbeat_valid <= 1'b0;
+    end else begin
+      rbeat_valid <= mem_rvalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_burst_any) begin
+      rbeat_data <= mem_rdata;
+      rbeat_resp <= mem_rresp;
+    end
+  end
+
   // Beats are counted against the burst length, so rlast is not needed.
   /* verilator lint_off UNUSEDSIGNAL */
   logic read_last_unused;
@@ -976,8 +1002,8 @@ module cbuf_spill
   ) u_read_data (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (mem_rvalid),
-    .push_data (mem_rdata),
+    .push      (rbeat_valid),
+    .push_data (rbeat_data),
     .pop       (rwr_take),
     .head      (read_head),
     .count     (read_count),
@@ -1009,6 +1035,8 @@ module cbuf_spill
     .entries   (read_burst_entries)
   );
 
+  assign read_burst_any = |read_burst_occupied;
+
   logic [REFILL_QUEUE_DEPTH-1:0][GCH_W-1:0]     read_burst_channel;
   logic [REFILL_QUEUE_DEPTH-1:0][1:0]           read_burst_last;
 
@@ -1017,12 +1045,12 @@ module cbuf_spill
     assign read_burst_last[i] = read_burst_entries[i][1:0];
   end
 
-  assign read_burst_pop = mem_rvalid && read_beat == read_burst_head[1:0];
+  assign read_burst_pop = rbeat_valid && read_beat == read_burst_head[1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_beat <= '0;
-    end else if (mem_rvalid) begin
+    end else if (rbeat_valid) begin
       read_beat <= read_burst_pop ? 2'd0 : read_beat + 2'd1;
     end
   end
@@ -1042,7 +1070,7 @@ module cbuf_spill
     if (!rst_n) begin
       rerr_set <= 1'b0;
     end else begin
-      rerr_set <= mem_rvalid && mem_rresp != RESP_OKAY;
+      rerr_set <= rbeat_valid && rbeat_resp != RESP_OKAY;
     end
   end
 
@@ -1113,7 +1141,7 @@ module cbuf_spill
       response_id: assert (!(mem_bvalid && mem_bid != '0));
       response_outstanding: assert (!(mem_bvalid && responded >= 3'(burst_queue_count)));
       read_id: assert (!(mem_rvalid && mem_rid != '0));
-      read_credit: assert (!(mem_rvalid && read_count == ($clog2(READ_CREDITS) + 1)'(READ_CREDITS)));
+      read_credit: assert (!(rbeat_valid && read_count == ($clog2(READ_CREDITS) + 1)'(READ_CREDITS)));
       pool_write_done: assert (!(rwr_done && done_count == '0));
       episode_start: assert (!(write_state == WRITE_SETUP && open_first && (setup_used != '0 || open_busy)));
     end
