@@ -126,9 +126,13 @@ Pins sit at least two tracks apart. A feedthrough runs straight across the
 slice on one M6 track, over the bank or the strip above it. The plan had the
 pins over the bank's height only, but there they took half of the M6 tracks
 that the bank's read data need to leave eastward, so they spread over the
-whole edge. A feedthrough's one repeater (``BUFx4``) stands at the slice's
-middle (x = 73 um), in the inner half, and is marked dont-touch so that
-repair keeps the plan.
+whole edge. A feedthrough's one repeater (``BUFx4``) stands a few um inside
+its input pin, 1 um past the bank's outer macro column for a west input and
+2 um inside the east edge for an east input, and is marked dont-touch so that
+repair keeps the plan. The port's driver then sees a short stub, and the
+repeater drives the whole 146 um run. With the repeater at the middle, the
+driver's slew over the first 73 um cost up to 33 ps against the 200 ps
+feedthrough budget (runs/slice-r5.rst).
 
 In the mirrored copies the M6 pins keep their tracks only if the top places
 each copy on a multiple of the M6 pitch (0.064 um) from the track origin,

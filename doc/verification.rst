@@ -138,12 +138,12 @@ Runs
        unaligned addresses (some of which alias mapped ones in their low bits),
        writes to read-only registers, same-address write and read together and
        one cycle apart, ``CH_CFG`` of all 64 channels written with a value of
-       its own, then one local segment and an equal tenant share for every
-       channel with five flits in each, ``CTRL.ENABLE`` cleared and set in
-       traffic, B and R SLVERR from memory
+       its own and read back twice, then one local segment and an equal tenant
+       share for every channel with five flits in each, ``CTRL.ENABLE``
+       cleared and set in traffic, B and R SLVERR from memory
      - read-back against the model, ``RING_LOG2`` held to 4 to 12, SLVERR and
-       no side effect, POOL mode and five readable flits in the ``CH_STATUS``
-       of every channel, ``TENANT_USED`` of every tenant, ``STATUS.WERR`` and
+       no side effect, no change to ``CH_CFG`` from a read of it, POOL mode and
+       five readable flits in the ``CH_STATUS`` of every channel, ``TENANT_USED`` of every tenant, ``STATUS.WERR`` and
        ``RERR`` set and cleared only by a write of 1
      - S4
    * - ``+test=pool``
@@ -155,25 +155,31 @@ Runs
        segments while two slices stream from the pool, the last word of a full
        local tail read as the next segment opens (12 timings), 36 pool writes
        of slice 0 taking twelve channels in turn while all four slices read
-       100 flits each from the pool
+       100 flits each from the pool, 12 flits streamed from the pool by every
+       channel of every slice in turn, a pool channel read between a channel
+       in the bank's first macro row and one in its second
      - 56 flits in 56 consecutive cycles, pool use and mode in ``CH_STATUS`` and
        ``TENANT_USED``, the pool free after each phase, ``POOL_LAT_MAX`` after
-       each phase, the last 28 writes taken within 5 cycles each plus 10
+       each phase, the last 28 writes taken within 5 cycles each plus 10, data
+       of two-step hops on every channel, second-row flits that wait behind a
+       pool response
      - R1, R2, R6, S2, S6, model 1, 2, 7, 9
    * - ``+test=spill``
      - late B responses and early reads, ``RING_LOG2`` written as 2, a channel
        that spills two flits, pauses and spills again, two channels alternating
        on one overflow bus while they spill, six flits that spill before the
        producer stops, refill through the reserve and then a tenant segment,
-       three rounds through a full 16-flit ring and 40 flits
-       through it with slow read data, a stalled slice holding its reserve while
+       four flits refilled into exactly the reserve segment and then four more
+       with room in the tenant quota, three rounds through a full 16-flit ring
+       and 40 flits through it with slow read data, a stalled slice holding its reserve while
        another slice refills, two channels of one slice with tenant quota 0
        (two flits back to back, single flits at every spacing, then the second
        channel), a spilling channel whose pool quota is set to 0, then two
        flits spilled on every channel of every slice
      - order and data through DRAM, ring addresses, the read-after-response
        and write-after-read-data rules in the memory model, mode and counts in
-       ``CH_STATUS`` at each step, pool accounting
+       ``CH_STATUS`` at each step, POOL mode once the refilled segment is full
+       and no DRAM write after it, pool accounting
      - R3, R4, R14, S1, S5, model 3, 4, 5, 6, 8, 10
    * - ``+test=credit``
      - full load on eight local channels of every slice, 12 bursts of
@@ -184,12 +190,13 @@ Runs
        bound where they apply, no pool read
      - R5, S3
    * - ``+test=local``
-     - a backlog of 48 flits on one channel of every slice with 8 single
-       flits of a second channel arriving while it drains, then one channel
+     - one full segment on every channel of every slice, then a backlog of 48
+       flits on one channel of every slice with 8 single flits of a second
+       channel arriving while it drains, then one channel
        filling 42 local segments above 4 of another, which drains first, and
        going on into the freed segments
-     - no gap at the output while flits are held, reads through both macro
-       rows back to back, the chain from segment 45 into a segment below 32,
+     - no gap at the output while flits are held, with every channel used
+       before, reads through both macro rows back to back, the chain from segment 45 into a segment below 32,
        ``CH_STATUS`` of the full channel, no pool use
      - local bank, scheduler
    * - ``+test=stress +seed=1``, ``+test=stress +seed=2``
@@ -221,6 +228,16 @@ The local allocator of the design hands out the lowest free segment, so a
 channel reaches the bank's second macro row (segments 32 to 63) only while the
 slice holds more than 32 segments. The local run fills 46 segments for that
 reason, and frees the lowest four before the long chain goes on.
+
+A bank flit waits in the egress input register while a pool response of
+another channel takes the output buffer's write port. The pool run therefore
+reads a pool channel between two local channels of one slice, one of them in
+the first 32 segments and one above them, so that flits of both macro rows
+wait there.
+
+A channel issues two-step hops only while it reads the pool at one flit a
+cycle, which four slices sharing two banks cannot all do at once. The pool run
+therefore streams every channel of every slice with the other slices idle.
 
 Where a test needs flits to stay in the pool or in DRAM, it holds ``crd_ready``
 low as well as the outputs. The aggregator then holds every egress scheduler,

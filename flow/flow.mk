@@ -1,7 +1,6 @@
 # FLOW SETTINGS SHARED BY BOTH LEVELS
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD = $(CURDIR)/build/flow
-FLOW_CORES ?= 4
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on make's
 # command line, with DFFHQx4 added because it has no scan twin.
@@ -12,14 +11,16 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FLOW_TRACKS = $(CURDIR)/flow/common/tracks.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_CORES) \
+  FLOW_HOME=$(FLOW_HOME) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" SCAN_ENABLE_FREE=1 MAKE_TRACKS=$(FLOW_TRACKS)
 
 # SLICE
 SLICE_CONFIG = $(CURDIR)/flow/cbuf_slice/config.mk
 SLICE_WORK = $(FLOW_BUILD)/cbuf_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/cbuf_slice/base
-SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK)
+# The slice runs on 8 threads, pinned so that a run repeats exactly.
+SLICE_CORES ?= 8
+SLICE_FLOW = $(ORFS) NUM_CORES=$(SLICE_CORES) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-detail-place slice-cts slice-grt slice-route slice-final slice-abstract slice-report slice-congestion slice-image
 

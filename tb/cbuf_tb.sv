@@ -2013,13 +2013,15 @@ module cbuf_tb;
       reg_read(ch_cfg_address(round % PORTS, round), data);
     end
 
-    // CH_CFG of every channel, all values different
+    // CH_CFG of every channel, all values different, read back twice, since a read must leave
+    // the register as it was
     for (int port = 0; port < PORTS; port++)
       for (int channel = 0; channel < CHANNELS; channel++)
         set_channel(port, channel, port * CHANNELS + channel + 1, (port + channel + 3) % TENANTS);
-    for (int port = 0; port < PORTS; port++)
-      for (int channel = 0; channel < CHANNELS; channel++)
-        reg_read(ch_cfg_address(port, channel), data);
+    repeat (2)
+      for (int port = 0; port < PORTS; port++)
+        for (int channel = 0; channel < CHANNELS; channel++)
+          reg_read(ch_cfg_address(port, channel), data);
 
     // CH_CFG of every channel in use. With one local segment, the fifth flit of a channel
     // takes a pool segment of its tenant, and every tenant quota is exactly its share.
@@ -2274,13 +2276,72 @@ module cbuf_tb;
       top_up(port, 8);
     drain(3000, "pool writes against reads");
     check_pool_empty("pool writes against reads");
+
+    // Every channel of every slice streams three pool segments with the other slices idle, so
+    // that each channel's reads run two segments ahead of the last link resolved
+    for (int port = 0; port < PORTS; port++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        set_channel(port, channel, 0, 6);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int port = 0; port < PORTS; port++) begin
+        freeze(1);
+        send(port, channel, 12);
+        wait_port_sent(port, 500, "every channel from the pool");
+        wait_cycles(30);
+        freeze(0);
+        wait_channel_empty(port, channel, 500, "every channel from the pool");
+      end
+    drain(1000, "every channel from the pool");
+    check_pool_empty("every channel from the pool");
+
+    // Bank reads from the second macro row meet pool responses of another channel at the egress
+    // input register. Channel 0 fills the 32 segments of the first row, channel 1 takes the
+    // next 12, and channel 2 is read from the pool between them.
+    for (int port = 0; port < PORTS; port++) begin
+      set_channel(port, 0, 32, 0);
+      set_channel(port, 1, 12, 0);
+      set_channel(port, 2, 0, 1 + port);
+    end
+    freeze(1);
+    for (int port = 0; port < PORTS; port++) begin
+      send(port, 0, 4 * 32);
+      send(port, 1, 4 * 12);
+      send(port, 2, 32);
+    end
+    wait_inputs_done(2000, "second row against pool responses");
+    wait_cycles(40);
+    for (int port = 0; port < PORTS; port++)
+      check_channel_status(port, 1, MODE_LOCAL, 48, 48, 0, 0, "second row against pool responses");
+    freeze(0);
+    drain(2000, "second row against pool responses");
+    check_pool_empty("second row against pool responses");
     check_pool_latency("pool", latency);
   endtask
 
   // SPILL
+  // Polls CH_STATUS until the channel has nothing left in DRAM and the given number of
+  // readable flits.
+  task automatic wait_refilled(int port, int channel, int readable, int timeout, string what);
+    logic [31:0] data;
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read(ch_status_address(port, channel), data);
+      if (data[31:16] == 0 && int'(data[9:0]) == readable)
+        return;
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s: CH_STATUS[%0d][%0d] is %h after %0d cycles, expected %0d readable and none in DRAM",
+                       what, port, channel, data, timeout, readable));
+        return;
+      end
+      wait_cycles(10);
+    end
+  endtask
+
   task automatic test_spill();
     logic [31:0] data;
     int latency;
+    int beats;
     watchdog_cycles = 40000;
 
     // Write responses come late and reads early, as AXI4 allows
@@ -2367,6 +2428,28 @@ module cbuf_tb;
     freeze(0);
     drain(2000, "reserve then tenant segment");
     check_pool_empty("reserve then tenant segment", 0);
+
+    // Four flits spill, and refill fills the reserve segment exactly. With every spilled flit
+    // back and the refilled segment full, the channel is in POOL mode again, so once its tenant
+    // has room the next flits take a pool segment instead of going to DRAM.
+    set_channel(0, 2, 0, 7);
+    freeze(1);
+    send(0, 2, 8);
+    wait_port_sent(0, 1000, "refill ends on a full segment");
+    wait_refilled(0, 2, 8, 1000, "refill ends on a full segment");
+    check_channel_status(0, 2, MODE_POOL, 8, 8, 0, 0, "refill ends on a full segment");
+    set_tenant_quota(7, 2);
+    beats = mem_write_beats;
+    send(0, 2, 4);
+    wait_port_sent(0, 1000, "pool segment after refill");
+    wait_cycles(60);
+    check_channel_status(0, 2, MODE_POOL, 12, 12, 0, 0, "pool segment after refill");
+    if (mem_write_beats != beats)
+      fail($sformatf("pool segment after refill: %0d flits written to DRAM, expected none", mem_write_beats - beats));
+    set_tenant_quota(7, 1);
+    freeze(0);
+    drain(2000, "pool segment after refill");
+    check_pool_empty("pool segment after refill", 0);
 
     // A full ring, then more flits through it with a slow consumer
     for (int round = 0; round < 3; round++) begin
@@ -2520,13 +2603,23 @@ module cbuf_tb;
 
     set_rings(RING_BASE, 4);
     configure_tenants(15);
-    for (int port = 0; port < PORTS; port++) begin
-      set_channel(port, 0, 5, 0);
-      set_channel(port, 1, LSEGS, 1);
-      set_channel(port, 5, 14, 2);
-      set_channel(port, 6, 2, 3);
-    end
+    for (int port = 0; port < PORTS; port++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        case (channel)
+          0: set_channel(port, channel, 5, 0);
+          1: set_channel(port, channel, LSEGS, 1);
+          5: set_channel(port, channel, 14, 2);
+          6: set_channel(port, channel, 2, 3);
+          default: set_channel(port, channel, 1, channel % TENANTS);
+        endcase
     set_enable(1);
+
+    // Every channel of every slice passes one full segment first. The runs without gaps below
+    // then start with every channel emptied by traffic rather than untouched since rst_n.
+    for (int port = 0; port < PORTS; port++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        send(port, channel, 4);
+    drain(1000, "one segment on every channel");
 
     // Single flits of one channel amid the backlog of another leave no gap at the output. The
     // aggregator's hold must stop egress before the backlog arrives.

@@ -56,6 +56,10 @@ export LAYER_PARASITICS_FILE = $(COMMON_DIR)/set_rc.tcl
 export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
 export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+# The tree builder takes the strongest buffer it is offered for every level.
+# With BUFx24 alone the tree was 461 um2 of 1,060 buffers, 8% of the cell
+# area, which cost the slice more than a point of utilization.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold inside a block reads 4 to 6 ps worse in flat timing than alone. A
 # margin of 20 ps cost 8,580 hold buffers, mostly on scan links, so the
