@@ -21,3 +21,6 @@ slice-146x98-fab,2026-12-22,f700359,cbuf_slice,global route (failed with overflo
 slice-146x98-m6,2026-12-22,f700359 with narrower M6 straps and rows 41.04 um apart,cbuf_slice,global route (failed with overflow),1.9,0.0,5.1,81,not run,32261,5390.1,54.5
 slice-146x98-rows,2026-12-22,f700359 with rows 43.2 um apart,cbuf_slice,global route (failed with overflow),1.2,0.0,6.0,126,not run,31902,5361.6,54.3
 slice-pass1,2026-12-22,5dfb8d2; lane 3 facing the logic; tracks for mirrored copies,cbuf_slice,GDS (flow's extraction),-159.2,-12606.9,1.8,0,0,32107,5382.5,54.4
+slice-r5,2026-12-22,6634efe,cbuf_slice,GDS and views (flow's extraction; sign-off FAIL on grid ir slack),-32.8,-1552.7,-10.4 (flow; sign-off FF -9.5),0,0,33079,5445.3,54.9
+slice-r6,2026-12-22,1f275b4,cbuf_slice,GDS and views (flow's extraction),8.9,0.0,-7.7 (flow with the repair margins),0,0,33600,5270.9,53.6
+top-cts-8,2026-12-22,4a6768b with the port branches to the slices; views of slice-r5,mastic_cbuf,clock tree,-57.1,-59.9,6.0 (after repair),not run,not run,not written,not written,not written

@@ -68,6 +68,9 @@ export HOLD_SLACK_MARGIN = 6
 export HOLD_BUFFER_PERCENT = 40
 export SETUP_SLACK_MARGIN = 10
 export REPAIR_SDC = $(SLICE_DIR)/repair.sdc
+# Routed scan enable nets came out 10% over the 320 ps slew limit at the
+# slow corner, against what global routing had estimated.
+export SLEW_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

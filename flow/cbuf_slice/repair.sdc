@@ -1,10 +1,10 @@
-# HOLD ON THE FABRIC INPUTS
-# The first routed slice met hold on its inputs in the flow and missed it in
-# signoff at the fast corner by up to 14 ps, on the fabric inputs alone.
-# Repair therefore works to fabric inputs that arrive 20 ps before the budget
-# allows. The same margin on every input cost 1,500 more hold buffers. Only
-# the flow reads this file.
-set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports {fab_in_tvalid fab_in_tdata* fab_in_tdest* fab_out_tready}]
+# HOLD ON THE FABRIC AND SCAN INPUTS
+# Routed slices met hold on their inputs in the flow and missed it in signoff
+# at the fast corner by up to 14 ps, on the fabric inputs and on a scan input
+# whose chain begins late on the tree. Repair therefore works to these inputs
+# arriving 20 ps before the budget allows. The same margin on every input
+# cost 1,500 more hold buffers. Only the flow reads this file.
+set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports {fab_in_tvalid fab_in_tdata* fab_in_tdest* fab_out_tready scan_in*}]
 
 # HOLD AT THE REGISTER FILES
 # The routed slice missed hold at the register files' data inputs at the
