@@ -41,18 +41,21 @@ own-checks: signoff-top
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels.
+# The SDC is the constraints' own, since the flow's copy carries the
+# repair's extra hold margins.
 VIEWS = build/views
-views: slice-abstract top-final
+views: slice-abstract top-abstract
 	mkdir -p $(VIEWS)/cbuf_slice $(VIEWS)/mastic_cbuf
 	cp $(SLICE_RESULTS)/6_final.gds $(VIEWS)/cbuf_slice/cbuf_slice.gds
-	cp $(SLICE_RESULTS)/cbuf_slice.lef $(SLICE_RESULTS)/cbuf_slice_{WC,TC,BC}.lib $(VIEWS)/cbuf_slice/
+	cp $(SLICE_RESULTS)/cbuf_slice.lef $(foreach corner,WC TC BC,$(SLICE_RESULTS)/cbuf_slice_$(corner).lib) $(VIEWS)/cbuf_slice/
 	cp $(SLICE_RESULTS)/6_final.v $(VIEWS)/cbuf_slice/cbuf_slice.v
 	cp $(SLICE_RESULTS)/6_final.spef $(VIEWS)/cbuf_slice/cbuf_slice.spef
-	cp $(SLICE_RESULTS)/6_final.sdc $(VIEWS)/cbuf_slice/cbuf_slice.sdc
+	cp constraints/cbuf_slice.sdc constraints/cbuf_slice_shift.sdc $(VIEWS)/cbuf_slice/
 	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/mastic_cbuf/mastic_cbuf.gds
+	cp $(TOP_RESULTS)/mastic_cbuf.lef $(foreach corner,WC TC BC,$(TOP_RESULTS)/mastic_cbuf_$(corner).lib) $(VIEWS)/mastic_cbuf/
 	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/mastic_cbuf/mastic_cbuf.v
 	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/mastic_cbuf/mastic_cbuf.spef
-	cp $(TOP_RESULTS)/6_final.sdc $(VIEWS)/mastic_cbuf/mastic_cbuf.sdc
+	cp constraints/mastic_cbuf.sdc constraints/mastic_cbuf_shift.sdc $(VIEWS)/mastic_cbuf/
 
 -include flow/flow.mk
 -include flow/top.mk

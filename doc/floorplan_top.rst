@@ -37,15 +37,15 @@ slice outline). We stack two slices on each side of the column,
      - 2
      - rows for the port buffers
    * - channel between the north and south slices
-     - 8
+     - 7.848
      - the specification allows at most 10
    * - column
      - 120 x 208
      - 18,730 um2 left after its four macros
 
-The channels between the north and south slices carry no bus of their own. We
-keep them at 8 um because the plan's slice height leaves exactly that, and
-they hold a few repeaters of the nets that run along the column's edge.
+The channels between the north and south slices carry no bus of their own. The
+plan's slice height leaves 8 um, and the track rule below takes 0.152 um of
+it. They hold a few repeaters of the nets that run along the column's edge.
 
 The core covers the whole die but for one row at the top and the bottom. The
 rows run up to 0.5 um from every macro, so each margin between a slice and the
@@ -84,12 +84,36 @@ fabric edge (north in R0) faces the die's north or south edge.
      - south-east
      - R180
 
-The mirrored copies are placed on the routing tracks with ``place_macro``.
-This puts a rule on the slice's pin plan: every pin on the slice's east and
-west edges must be on one horizontal layer. M4 and M6 tracks differ in offset
-by 4 nm modulo 16 nm, so no position of an MX copy puts both layers' pins on
-track at once, and ``place_macro`` stops with MPL-0005. Pins on M4 alone fit,
-with about 1,160 of them on 1,875 tracks of an inner edge.
+Every copy is placed with ``place_macro``, which refuses a copy whose pins
+miss the top's routing tracks. The slice's edge pins stand on its own M4, M5
+and M6 tracks, which start 0.012 um in from its lower-left corner at pitches
+of 0.048, 0.048 and 0.064 um. The flow's M6 tracks start 0.012 um up like
+those of M4, so one position serves all three layers. An edge that keeps its
+orientation must stand on a multiple of 0.048 um in x and 0.192 um in y, and
+a mirrored edge 0.024 um above one. Each copy is moved inward from its 2 um
+corner position to the next such place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - lower-left corner (um)
+     - margins to the die edge (um)
+   * - ``u_slice_nw``
+     - 2.016, 107.904
+     - 2.016 west, 2.096 north
+   * - ``u_slice_ne``
+     - 267.976, 107.904
+     - 2.024 east, 2.096 north
+   * - ``u_slice_sw``
+     - 2.016, 2.056
+     - 2.016 west, 2.056 south
+   * - ``u_slice_se``
+     - 267.976, 2.056
+     - 2.024 east, 2.056 south
+
+The channels between the north and south slices are then 7.848 um, and the
+column is 119.96 um wide.
 
 Column
 ------
@@ -107,11 +131,12 @@ the strip, halfway between the banks and the north edge. The allocator's link
 table sits around it, between the free list and the arbiter that reads the
 table in the grant cycle.
 
-The ring-pointer ``fakeram7_128x64`` (16.72 by 21.6 um) stands on the west side
-at mid height, between the NW and SW slices whose feedthroughs carry the
-memory port, mirrored so that its pins face the spill engine's logic. It keeps
-the 0.5 um halo from the slices, so that no sliver of rows remains between
-them.
+The ring-pointer ``fakeram7_128x64`` (16.72 by 21.6 um) stands south of the
+west pool bank, halfway between the bank and the south edge, with a 10 um
+channel to SW's column edge, mirrored so that its pins face the spill
+engine's logic. At mid height against the slices it closed the mouth of the
+channel between NW and SW and the column pins around it, and global routing
+overflowed there (runs/top-grt-9.rst).
 
 The credit aggregator and the register block have no macro. The placer puts
 them by their nets, and the placed runs show them where the plan wants them:
@@ -193,8 +218,12 @@ That is 1.9 W/mm2 for the macros and 2.5 W/mm2 in all, or 268 mA a rail at
 density. The drop of a mesh grows with the power density and with the square
 of the feed-point spacing, so 2.5 W/mm2 at 40 um gives about what 1.6 W/mm2
 gives at 50 um. Every rail is therefore fed on its M9 straps at points 40 um
-apart in both directions, the two rails offset by half a pitch. That gives 50
-feed points a rail, about 5.4 mA each.
+apart in both directions, the two rails offset by half a pitch. On the 416 by
+208 um die that gives 55 feed points a rail (11 straps by 5 rows), about
+4.9 mA each. A feed point stands for a 16 um pad, so it is given to the
+analysis as five points spread along the strap under the pad. The same
+points are the sources of the top's sign-off configuration
+(``make top-power-sources`` prints them from the final database).
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +275,33 @@ current over its supply pins decide the real figure, and sign-off has not
 measured it yet. V6 arrays
 use a cut pitch of 78 nm and V8 arrays 114 nm, because pdngen's default arrays
 break the deck's spacing there. The platform gives M8 and M9 no resistance, so
-the drop analysis sets them to the extraction rules' values first.
+the drop analysis and the flow's final report set them to the extraction
+rules' values first.
+
+Clock tree
+----------
+
+The tree builder builds ``clk`` and ``clk_axil`` for the top's own registers
+and clock gates. Every macro's clock pin is taken off the clock net while the
+tree is built, and connected after it:
+
+- Each slice's clock pin gets a branch of its own from the clock port: a
+  BUFx12f every 60 um down the column and across to the pin, then BUFx2
+  delay buffers ahead of the last one. The branch puts the slice's
+  registers, one view latency later, at the mean arrival of the top's
+  registers. The view latency is the middle of the slice view's shortest and
+  longest clock tree path. The tree's own ungated nets near the slices
+  arrive too late at the fast corner, because the wire from them is long and
+  speeds up less than cells do (runs/top-cts-8.rst).
+- A slice's arrival is judged at its later corner, and the slices are
+  clocked 8 ps ahead of the balance point. Their fabric inputs are
+  registered right at the pin, with only the port buffer in front, and the
+  hold buffers that a later clock calls for do not fit in the rows between
+  the slice and the die edge.
+- ``clk_axil`` reaches far fewer registers than ``clk``, so BUFx2 cells at its
+  root delay it to the mean arrival of ``clk``.
+- The SRAMs hang on the register tree beside the gates that clock their
+  logic.
 
 Long buses
 ----------

@@ -1,14 +1,14 @@
 # TOP LEVEL
-# The top runs on 8 threads, pinned so that a run repeats exactly.
+# The top runs on 6 threads, pinned so that a run repeats exactly.
 TOP_CONFIG = $(CURDIR)/flow/mastic_cbuf/config.mk
 TOP_WORK = $(FLOW_BUILD)/mastic_cbuf
 TOP_RESULTS = $(TOP_WORK)/results/asap7/mastic_cbuf/base
-TOP_CORES ?= 8
+TOP_CORES ?= 6
 TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK)
 TOP_SYNTH_V = $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-report top-ir top-image top-congestion
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-abstract top-report top-ir top-image top-congestion top-power-sources top-placed-views
 
 # The netlist alone needs no slice abstract, since the slices are black boxes.
 top-synth:
@@ -29,6 +29,17 @@ top-grt:
 top-route:
 	$(TOP_FLOW) route
 
+# Density fill, the final report with extraction, and the GDS.
+top-final:
+	$(TOP_FLOW) finish
+
+# The top's own views, one session for each corner.
+top-abstract: top-final
+	for corner in WC TC BC; do \
+	  $(TOP_FLOW) -f $(CURDIR)/flow/common/typical.mk run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner || exit 1; \
+	done
+
 # Figures of one stage's database, e.g. make top-report TOP_STAGE=3_place
 TOP_STAGE ?= 3_place
 top-report:
@@ -41,6 +52,12 @@ top-ir:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mastic_cbuf/ir_drop.tcl \
 	  IR_STAGE=$(TOP_STAGE) IR_DIR=$(TOP_WORK)/ir IR_SUPPLY=0.70 IR_SLICE_CELL_MW=10 \
 	  RUN_LOG_NAME_STEM=ir_$(TOP_STAGE)
+
+# Feed points of the final grid as the [power] sources of the top's sign-off
+# configuration, written to the build folder.
+top-power-sources:
+	SOURCES_ODB=$(TOP_RESULTS)/6_final.odb SOURCES_TOML=$(TOP_WORK)/power_sources.toml \
+	  openroad -exit -no_init -threads 1 $(CURDIR)/flow/mastic_cbuf/power_sources.tcl
 
 # Picture of one stage's placement, e.g. for the run records
 TOP_IMAGE ?= $(TOP_WORK)/$(TOP_STAGE).png
@@ -57,6 +74,14 @@ top-congestion:
 	  RUN_LOG_NAME_STEM=congestion_$(TOP_STAGE)
 
 # SLICE VIEWS FROM THE PLACED SLICE
+# Copies for the top, with the clock pin loaded as by a slice with its tree
+# (the input of a BUFx24 at the slow corner). Run the top on them with
+# SLICE_ABSTRACT=$(TOP_PLACED_VIEWS)/cbuf_slice.
+TOP_PLACED_VIEWS = $(TOP_WORK)/placed_views
+top-placed-views:
+	PLACED_VIEWS=$(SLICE_PLACED_VIEWS) TOP_VIEWS=$(TOP_PLACED_VIEWS) CLOCK_PIN_FF=2.3 \
+	  openroad -exit -no_init -threads 1 $(CURDIR)/flow/mastic_cbuf/placed_views.tcl
+
 # The top can be placed before the slice is routed, against views written from
 # the placed slice, one session for each corner.
 SLICE_PLACED_VIEWS = $(SLICE_WORK)/placed_views

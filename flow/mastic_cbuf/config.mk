@@ -21,16 +21,22 @@ export SYNTH_HDL_FRONTEND = slang
 MACRO_NAMES = fakeram7_256x256 fakeram7_128x64 fakeregfile_128x64
 export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
-export GDS_ALLOW_EMPTY = fake.*
 
 # SLICE ABSTRACT
 # The slices are read as the slice flow's abstract: its LEF and one Liberty
 # file for each corner. Synthesis sees the slice as a black box.
 SLICE_ABSTRACT ?= $(PROJECT_DIR)/build/flow/cbuf_slice/results/asap7/cbuf_slice/base/cbuf_slice
 SLICE_LEF = $(SLICE_ABSTRACT).lef
-SLICE_LIB_WC = $(SLICE_ABSTRACT)_WC.lib
-SLICE_LIB_BC = $(SLICE_ABSTRACT)_BC.lib
+export SLICE_LIB_WC = $(SLICE_ABSTRACT)_WC.lib
+export SLICE_LIB_BC = $(SLICE_ABSTRACT)_BC.lib
+export SLICE_LIB_TC = $(SLICE_ABSTRACT)_TC.lib
 export SYNTH_BLACKBOXES = cbuf_slice
+
+# The routed slice's GDS lies beside its abstract. Views of the placed slice
+# have none, and the slices then stay empty in the top's GDS.
+SLICE_GDS = $(wildcard $(dir $(SLICE_ABSTRACT))6_final.gds)
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = $(if $(SLICE_GDS),fake.*,fake.*|cbuf_slice)
 
 # CORNERS
 export CORNER = WC
@@ -73,15 +79,19 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export LAYER_PARASITICS_FILE = $(COMMON_DIR)/set_rc.tcl
 
 # CLOCK TREE
-export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
-export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# Read from a file of its own, so that a change there redoes the tree and not
+# the placement.
+CLOCK_CONFIG = $(TOP_DIR)/clock.mk
+include $(CLOCK_CONFIG)
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/upper_rc.tcl
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
@@ -89,3 +99,5 @@ export SKIP_REPORT_METRICS = 1
 include $(COMMON_DIR)/stages.mk
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(SLICE_LEF) $(SLICE_LIB_WC) $(SLICE_LIB_BC)
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
+$(STAGE_RESULTS)/4_1_cts.odb: $(COMMON_POST_CTS_TCL) $(CLOCK_CONFIG)
+$(STAGE_RESULTS)/6_report.log: $(PRE_FINAL_REPORT_TCL)

@@ -1,11 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(IR_STAGE).odb $::env(IR_STAGE).sdc
 
-# LAYER RESISTANCE
-# The platform leaves M8 and M9 without resistance, which stops the drop
-# analysis. These are the extraction rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+source $::env(PRE_FINAL_REPORT_TCL)
 
 # MACRO AND SLICE POWER
 # The SRAM views carry no power, so each macro gets the specification's
@@ -24,45 +20,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "macro and slice power %.1f mW" $total_mw]
 
-# FEED POINTS
-# Each rail is fed on its M9 straps at points 40 um apart in both directions,
-# the two rails offset by half a pitch. A feed point covers a 16 um pad, so it
-# is given as five points spread along the strap.
-set pitch 40.0
-set pad 16.0
-set die [[ord::get_db_block] getDieArea]
-set die_yh [ord::dbu_to_microns [$die yMax]]
+source [file join [file dirname [info script]] feed_points.tcl]
 set supply $::env(IR_SUPPLY)
-set points {}
 foreach net {VDD VSS} {
-  set straps {}
-  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
-      lappend straps [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
-    }
-  }
-  set straps [lsort -real -unique $straps]
-  set first_x [lindex $straps 0]
-  set start_y [expr {$net eq "VDD" ? $pitch / 4.0 : 3.0 * $pitch / 4.0}]
   set file [open $::env(IR_DIR)/$net.loc w]
-  foreach x $straps {
-    if {abs(fmod($x - $first_x + 0.5, $pitch) - 0.5) > 1.0} continue
-    for {set y $start_y} {$y < $die_yh} {set y [expr {$y + $pitch}]} {
-      lappend points [list $net $x $y]
-      for {set k -2} {$k <= 2} {incr k} {
-        set point_y [expr {$y + $k * $pad / 4.0}]
-        if {$point_y < 0 || $point_y > $die_yh} continue
-        puts $file [format "%.3f, %.3f, 1, %.3f" $x $point_y [expr {$net eq "VDD" ? $supply : 0.0}]]
-      }
-    }
+  foreach point [dict get $feed_points $net] {
+    lassign $point x y
+    puts $file [format "%.3f, %.3f, 1, %.3f" $x $y [expr {$net eq "VDD" ? $supply : 0.0}]]
   }
   close $file
 }
 set file [open $::env(IR_DIR)/feed_points.txt w]
-foreach point $points { puts $file $point }
+dict for {net centres} $pads {
+  foreach centre $centres { puts $file [list $net {*}$centre] }
+}
 close $file
-puts "[llength $points] feed points written to $::env(IR_DIR)/feed_points.txt"
+puts "[llength [dict get $pads VDD]] VDD and [llength [dict get $pads VSS]] VSS pads written to $::env(IR_DIR)/feed_points.txt"
 
 # ANALYSIS
 set_pdnsim_net_voltage -net VDD -voltage $supply

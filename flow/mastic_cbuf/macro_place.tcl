@@ -30,47 +30,94 @@ proc place_fixed {inst x y orientation} {
 }
 
 # SLICES
-# Each slice sits in its corner, 2 um from the die edge. The master's inner edge
-# (east in R0) faces the column in every orientation, and its fabric edge (north
-# in R0) faces the die's north or south edge.
+# Each slice sits in its corner, about 2 um from the die edge. The master's
+# inner edge (east in R0) faces the column in every orientation, and its
+# fabric edge (north in R0) faces the die's north or south edge.
 set slice_margin 2.0
 set slices [instances_of cbuf_slice]
 if {[llength $slices] != 4} {
   error "expected four cbuf_slice instances, found [llength $slices]"
 }
 lassign [master_size [lindex $slices 0 1]] slice_width slice_height
-set west_x [expr {$die_xl + $slice_margin}]
-set east_x [expr {$die_xh - $slice_margin - $slice_width}]
-set south_y [expr {$die_yl + $slice_margin}]
-set north_y [expr {$die_yh - $slice_margin - $slice_height}]
-# The slice's M4 and M6 edge pins cannot both fall on their tracks in every
-# mirrored copy, and place_macro refuses such a copy (MPL-0005). The slices
-# are therefore placed through the database, at the same corners; their
-# off-track pins are an open point for routing.
-proc place_slice {inst x y orientation} {
-  $inst setOrient $orientation
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  set box [$inst getBBox]
-  set dx [expr {[ord::microns_to_dbu $x] - [$box xMin]}]
-  set dy [expr {[ord::microns_to_dbu $y] - [$box yMin]}]
-  $inst setLocation [expr {[ord::microns_to_dbu $x] + $dx}] [expr {[ord::microns_to_dbu $y] + $dy}]
-  $inst setPlacementStatus FIRM
-  set box [$inst getBBox]
-  puts [format "placed %-40s %-5s at %8.3f %8.3f to %8.3f %8.3f" [$inst getName] $orientation \
-    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+
+# The slice's M4, M5 and M6 edge pins lie on its own tracks, which start
+# 0.012 um in from its lower-left corner. A copy keeps all three layers on
+# the top's tracks only when its unmirrored edges stand on a multiple of
+# 0.048 um (x) and 0.192 um (y), and its mirrored edges 0.024 um above one.
+# Each copy is moved inward from its corner to the next such place.
+proc snap_inward {position step residue direction} {
+  set up [expr {($residue - $position) % $step}]
+  if {$direction > 0 || $up == 0} {
+    return [expr {$position + $up}]
+  }
+  return [expr {$position + $up - $step}]
 }
 
+proc slice_corner {side_x side_y orientation} {
+  upvar slice_margin margin slice_width width slice_height height
+  upvar die_xl die_xl die_yl die_yl die_xh die_xh die_yh die_yh
+  set mirror_x [expr {$orientation in {MY R180}}]
+  set mirror_y [expr {$orientation in {MX R180}}]
+  set width_dbu [ord::microns_to_dbu $width]
+  set height_dbu [ord::microns_to_dbu $height]
+
+  if {$side_x eq "west"} {
+    set x [ord::microns_to_dbu [expr {$die_xl + $margin}]]
+    set direction 1
+  } else {
+    set x [ord::microns_to_dbu [expr {$die_xh - $margin - $width}]]
+    set direction -1
+  }
+  set edge [expr {$x + ($mirror_x ? $width_dbu : 0)}]
+  set edge [snap_inward $edge [ord::microns_to_dbu 0.048] [ord::microns_to_dbu [expr {$mirror_x ? 0.024 : 0}]] $direction]
+  set x [expr {$edge - ($mirror_x ? $width_dbu : 0)}]
+
+  if {$side_y eq "south"} {
+    set y [ord::microns_to_dbu [expr {$die_yl + $margin}]]
+    set direction 1
+  } else {
+    set y [ord::microns_to_dbu [expr {$die_yh - $margin - $height}]]
+    set direction -1
+  }
+  set edge [expr {$y + ($mirror_y ? $height_dbu : 0)}]
+  set edge [snap_inward $edge [ord::microns_to_dbu 0.192] [ord::microns_to_dbu [expr {$mirror_y ? 0.024 : 0}]] $direction]
+  set y [expr {$edge - ($mirror_y ? $height_dbu : 0)}]
+
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# place_macro checks every pin against the tracks (MPL-0005). It must not
+# have to move a copy, because the channels are computed from these places.
+set slice_boxes {}
 foreach entry $slices {
   lassign $entry name inst
   switch -glob $name {
-    *_nw { place_slice $inst $west_x $north_y R0 }
-    *_ne { place_slice $inst $east_x $north_y MY }
-    *_sw { place_slice $inst $west_x $south_y MX }
-    *_se { place_slice $inst $east_x $south_y R180 }
+    *_nw { set place [list west north R0] }
+    *_ne { set place [list east north MY] }
+    *_sw { set place [list west south MX] }
+    *_se { set place [list east south R180] }
     default { error "slice $name has no corner" }
   }
+  lassign $place side_x side_y orientation
+  lassign [slice_corner $side_x $side_y $orientation] x y
+  place_fixed $inst $x $y $orientation
+  set box [$inst getBBox]
+  if {[$box xMin] != [ord::microns_to_dbu $x] || [$box yMin] != [ord::microns_to_dbu $y]} {
+    error "place_macro moved $name from $x $y"
+  }
+  dict set slice_boxes $side_x $side_y $box
 }
+
+# The specification allows channels of at most 10 um between slices.
+foreach side_x {west east} {
+  set channel [ord::dbu_to_microns [expr {[[dict get $slice_boxes $side_x north] yMin] - [[dict get $slice_boxes $side_x south] yMax]}]]
+  puts [format "%s channel %.3f um" $side_x $channel]
+  if {$channel > 10.0} {
+    error "the $side_x channel is $channel um wide"
+  }
+}
+set west_x [ord::dbu_to_microns [[dict get $slice_boxes west north] xMin]]
+set east_x [ord::dbu_to_microns [[dict get $slice_boxes east north] xMin]]
 
 # COLUMN
 set column_xl [expr {$west_x + $slice_width}]
@@ -104,13 +151,15 @@ set list_y [expr {$bank_y + $bank_height + 0.5 * ($die_yh - $slice_margin - $ban
 place_fixed [lindex $free_list 0 1] [expr {$column_x - $list_width / 2.0}] $list_y R0
 
 # RING POINTERS
-# West side of the column at mid height, between the two slices whose
-# feedthroughs carry the memory port. Mirrored so that its pins face the spill
-# engine's logic and not the slices' inner edges, and set one row halo away from
-# the slices so that no sliver of rows is left between them.
+# South of the west pool bank, halfway between it and the south edge, with a
+# 10 um channel to SW's column edge. Mirrored so that its pins face the spill
+# engine's logic. At mid height against the slices it closed the mouth of the
+# channel between NW and SW and the column pins around it, and global routing
+# overflowed there.
 set rings [instances_of fakeram7_128x64]
 if {[llength $rings] != 1} {
   error "expected one fakeram7_128x64, found [llength $rings]"
 }
 lassign [master_size [lindex $rings 0 1]] ring_width ring_height
-place_fixed [lindex $rings 0 1] [expr {$column_xl + $::env(MACRO_ROWS_HALO_X)}] [expr {$middle_y - $ring_height / 2.0}] MY
+set ring_y [expr {0.5 * ($die_yl + $slice_margin + $bank_y - $ring_height)}]
+place_fixed [lindex $rings 0 1] [expr {$column_xl + 10.0}] $ring_y MY
