@@ -20,3 +20,15 @@ cbuf_slice,setup_slack_ns,-0.001517
 cbuf_slice,synth_cells,27355
 cbuf_slice,timed_endpoints,32240
 cbuf_slice,wire_length_um,388879
+mastic_cbuf,bench_credit_cycles,3
+mastic_cbuf,bench_cycles,9058
+mastic_cbuf,bench_flits_per_kcycle,1000
+mastic_cbuf,bench_idle_end_ns,9308
+mastic_cbuf,bench_idle_start_ns,6956
+mastic_cbuf,bench_pool_read_cycles,7
+mastic_cbuf,bench_steady_end_ns,6936
+mastic_cbuf,bench_steady_start_ns,2232
+mastic_cbuf,cell_area_um2,9006.56
+mastic_cbuf,core_area_um2,86253.9
+mastic_cbuf,die_area_um2,86528
+mastic_cbuf,wire_length_um,700013
