@@ -10,8 +10,37 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 PORT_PREFIXES = ("mem_", "axil_", "crd_")
 INNER_NAME = {"mem_": "spill_", "axil_": "lite_", "crd_": "message_"}  # the column's side of a port
+# The W channel's handshake, data and last pass the write skid buffer.
+SKID_NAME = {name: "port_" + name[4:] for name in ("mem_wdata", "mem_wlast", "mem_wvalid", "mem_wready")}
 DIE_EDGE = {"mem_": "west", "axil_": "west", "crd_": "east"}
 SLICE = {"NW": "u_slice_nw", "NE": "u_slice_ne", "SW": "u_slice_sw", "SE": "u_slice_se"}
+SLICE_OF_PORT = ["u_slice_nw", "u_slice_ne", "u_slice_sw", "u_slice_se"]    # fabric ports 0 to 3
+POOL_BANK = "u_pool.g_bank[{}].u_bank.u_macro"
+
+# Registers of the long buses as the bus plan places them: the instance name
+# pattern of their flops, and the slice, pool bank or die half that must lie
+# nearest to the flops' centre.
+STATIONS = (
+    [(f"pool read data, read-data register {bank}", rf"u_pool\.g_bank\[{bank}\]\.held_", ("bank", bank))
+     for bank in range(2)]
+    + [(f"pool read data, station {slice_name[-2:]}", rf"u_pool\.g_station\[{port}\]\.station_",
+        ("slice", slice_name)) for port, slice_name in enumerate(SLICE_OF_PORT)]
+    + [(f"overflow queue {slice_name[-2:]}", rf"u_pool\.g_overflow\[{port}\]\.", ("slice", slice_name))
+       for port, slice_name in enumerate(SLICE_OF_PORT)]
+    + [("refill queue", r"u_pool\.u_refill_queue\.", ("bank", None)),
+       ("credit message register", r"u_credit\.(crd_|lane_|message_)", ("slice", "u_slice_ne")),
+       ("memory port, spill engine", r"u_spill\.", ("half", "west")),
+       ("AXI4-Lite handshake", r"u_lite\.", ("slice", "u_slice_sw"))])
+SEQUENTIAL = ("DFF", "SDF", "DHL", "DLL")
+
+# Routing layers of the plan. The top's signals end at M7 and cross a slice
+# on M7 alone, and a slice's feedthroughs run straight across it on one M6
+# track.
+TOP_SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
+OVER_SLICE_LAYER = "M7"
+SLICE_SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6")
+FEEDTHROUGH_LAYER = "M6"
+FEEDTHROUGH_SHARE = 0.95    # the rest is pin access at the pins and the repeater
 failures = 0
 
 
@@ -168,7 +197,7 @@ def read_plan(path, widths, directions):
 # Runs under openroad -python. Each port bit must reach its slice's outer
 # feedthrough pin through buffers only, that pin must be on the slice's outer
 # edge and its twin on the inner edge, and the port must be on its die edge
-# beside the slice.
+# beside the slice. Each station group must stand where the bus plan puts it.
 def check_placed(expected_path, database_path):
     import odb
     database = odb.dbDatabase.create()
@@ -219,6 +248,190 @@ def check_placed(expected_path, database_path):
     report(bool(expected) and not wrong, "placed-pins",
            f"{len(expected) - len(wrong)} of {len(expected)} port bits through the planned slice pins "
            f"in {Path(database_path).name}" + (f": {listing(wrong)}" if wrong else ""))
+    check_stations(block, die)
+    return 1 if failures else 0
+
+
+def distance(box, x, y):
+    dx = max(box.xMin() - x, 0, x - box.xMax())
+    dy = max(box.yMin() - y, 0, y - box.yMax())
+    return math.hypot(dx, dy)
+
+
+def check_stations(block, die):
+    to_um = 1.0 / block.getDbUnitsPerMicron()
+    instances = {inst.getName().replace("\\", ""): inst for inst in block.getInsts()}
+    slices = {name: instances.get(name) for name in SLICE_OF_PORT}
+    banks = {bank: instances.get(POOL_BANK.format(bank)) for bank in range(2)}
+    if None in slices.values() or None in banks.values():
+        report(False, "stations", "a slice or a pool bank is missing from the top database")
+        return
+    slice_outlines = {name: inst.getBBox() for name, inst in slices.items()}
+    bank_outlines = {bank: inst.getBBox() for bank, inst in banks.items()}
+    flops = [(name, inst) for name, inst in instances.items() if inst.getMaster().getName().startswith(SEQUENTIAL)]
+    for label, pattern, (kind, target) in STATIONS:
+        members = [inst for name, inst in flops if re.match(pattern, name)]
+        if not members or not all(inst.isPlaced() for inst in members):
+            report(False, "station", f"{label}: {len(members)} flops, or some not placed")
+            continue
+        boxes = [inst.getBBox() for inst in members]
+        x = sum((box.xMin() + box.xMax()) / 2 for box in boxes) / len(boxes)
+        y = sum((box.yMin() + box.yMax()) / 2 for box in boxes) / len(boxes)
+        if kind == "half":
+            middle = (die.xMin() + die.xMax()) / 2
+            side = "west" if x < middle else "east"
+            report(side == target, "station", f"{label}: {len(members)} flops, centre "
+                   f"{(x - middle) * to_um:+.1f} um from the die's middle (plan: {target} side)")
+            continue
+
+        # A queue beside the banks must be nearer to a bank than to any slice.
+        if kind == "bank":
+            candidates = {POOL_BANK.format(bank): box for bank, box in bank_outlines.items()}
+            wanted = POOL_BANK.format(target) if target is not None else "a pool bank"
+            if target is None:
+                candidates.update(slice_outlines)
+        else:
+            candidates = dict(slice_outlines)
+            wanted = target
+        nearest = min(candidates, key=lambda key: distance(candidates[key], x, y))
+        passed = nearest.startswith("u_pool.") if target is None and kind == "bank" else nearest == wanted
+        report(passed, "station", f"{label}: {len(members)} flops, centre "
+               f"{distance(candidates[nearest], x, y) * to_um:.1f} um from {nearest} (plan: {wanted})")
+
+
+# LAYERS OF THE ROUTED LEVELS
+# Runs under openroad -python on the routed top and slice.
+def wire_shapes(net):
+    """The net's routed wire segments as (layer name, box), without vias."""
+    import odb
+    wire = net.getWire()
+    if wire is None:
+        return []
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    segment = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(segment):
+            if not segment.shape.isVia():
+                shapes.append((segment.shape.getTechLayer().getName(), segment.shape.getBox()))
+    return shapes
+
+
+def load_block(path):
+    import odb
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    return database.getChip().getBlock() if database.getChip() is not None else None
+
+
+def overlap(first, second):
+    return (first.xMax() >= second.xMin() and first.xMin() <= second.xMax()
+            and first.yMax() >= second.yMin() and first.yMin() <= second.yMax())
+
+
+def inside_depth(box, outline):
+    """How far a shape reaches into an outline, zero or less when it stays out."""
+    return min(box.xMax() - outline.xMin(), outline.xMax() - box.xMin(),
+               box.yMax() - outline.yMin(), outline.yMax() - box.yMin())
+
+
+def blocked_area(inst):
+    """The box of a slice's routing obstructions in the top, which leaves out
+    the thin strip along one edge that its abstract keeps open."""
+    import odb
+    master = inst.getMaster()
+    boxes = [box for box in master.getObstructions()
+             if box.getTechLayer() is not None and box.getTechLayer().getType() == "ROUTING"]
+    if not boxes:
+        return inst.getBBox()
+    low_x, low_y = min(box.xMin() for box in boxes), min(box.yMin() for box in boxes)
+    high_x, high_y = max(box.xMax() for box in boxes), max(box.yMax() for box in boxes)
+    width, height = master.getWidth(), master.getHeight()
+    orient = inst.getOrient()
+    if orient in ("MY", "R180"):
+        low_x, high_x = width - high_x, width - low_x
+    if orient in ("MX", "R180"):
+        low_y, high_y = height - high_y, height - low_y
+    if orient not in ("R0", "MY", "MX", "R180"):
+        raise ValueError(f"{inst.getName()} in orientation {orient}")
+    outline = inst.getBBox()
+    return odb.Rect(outline.xMin() + low_x, outline.yMin() + low_y, outline.xMin() + high_x, outline.yMin() + high_y)
+
+
+def routed(block):
+    return block is not None and any(net.getWire() is not None for net in block.getNets()
+                                     if net.getSigType() == "SIGNAL")
+
+
+def check_layers(top_path, slice_path):
+    # SLICE
+    block = load_block(slice_path)
+    if not routed(block):
+        report(False, "slice-layers", f"not run, {slice_path} holds no routed signal net")
+    else:
+        extra = sorted({name for net in block.getNets() if net.getSigType() == "SIGNAL"
+                        for name, _ in wire_shapes(net) if name not in SLICE_SIGNAL_LAYERS})
+        report(not extra, "slice-layers", f"signal wires of {Path(slice_path).name} on "
+               f"{SLICE_SIGNAL_LAYERS[0]} to {SLICE_SIGNAL_LAYERS[-1]}" + (f", also on {', '.join(extra)}" if extra else ""))
+
+        # Each feedthrough from its input pin through its repeaters to its output pin
+        off_layer, lowest, bits = [], 1.0, 0
+        for bterm in block.getBTerms():
+            if not re.fullmatch(r"ft_(edge|col)_i\[\d+\]", bterm.getName()):
+                continue
+            bits += 1
+            lengths = {}
+            net, steps = bterm.getNet(), 0
+            while net is not None and steps < 8:
+                for name, box in wire_shapes(net):
+                    lengths[name] = lengths.get(name, 0) + max(box.dx(), box.dy())
+                following = None
+                for iterm in net.getITerms():
+                    if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith(("BUF", "HB")):
+                        following = iterm.getInst().findITerm("Y").getNet()
+                net, steps = following, steps + 1
+            total = sum(lengths.values())
+            share = lengths.get(FEEDTHROUGH_LAYER, 0) / total if total else 0.0
+            lowest = min(lowest, share)
+            if share < FEEDTHROUGH_SHARE:
+                off_layer.append((share, f"{bterm.getName()} ({100 * share:.0f}% on {FEEDTHROUGH_LAYER})"))
+        report(bits > 0 and not off_layer, "feedthrough-layer",
+               f"{bits - len(off_layer)} of {bits} feedthroughs with at least {100 * FEEDTHROUGH_SHARE:.0f}% "
+               f"of their length on {FEEDTHROUGH_LAYER}, lowest {100 * lowest:.0f}%"
+               + (f": {listing(name for _, name in sorted(off_layer))}" if off_layer else ""))
+
+    # TOP
+    block = load_block(top_path)
+    if not routed(block):
+        report(False, "top-layers", f"not run, {top_path} holds no routed signal net")
+        return 1
+    to_um = 1.0 / block.getDbUnitsPerMicron()
+    slices = [inst for inst in block.getInsts() if inst.getName() in SLICE_OF_PORT]
+    outlines = [blocked_area(inst) for inst in slices]
+    pins = [iterm.getBBox() for inst in slices for iterm in inst.getITerms()
+            if iterm.getNet() is not None and iterm.getNet().getSigType() == "SIGNAL"]
+    extra, over = set(), set()
+    over_length = 0
+    for net in block.getNets():
+        if net.getSigType() != "SIGNAL":
+            continue
+        for name, box in wire_shapes(net):
+            if name not in TOP_SIGNAL_LAYERS:
+                extra.add(name)
+            if not any(inside_depth(box, outline) > 0 for outline in outlines):
+                continue
+            if name == OVER_SLICE_LAYER:
+                over_length += max(box.dx(), box.dy())
+            # Pin access at a slice's edge is not a crossing.
+            elif not any(overlap(box, pin) for pin in pins):
+                over.add(f"{net.getName()} on {name}")
+    report(not extra, "top-layers", f"signal wires of {Path(top_path).name} on {TOP_SIGNAL_LAYERS[0]} to "
+           f"{TOP_SIGNAL_LAYERS[-1]}" + (f", also on {', '.join(sorted(extra))}" if extra else ""))
+    report(len(outlines) == 4 and not over, "over-slices",
+           f"{over_length * to_um:.0f} um of top wiring over the four slices on {OVER_SLICE_LAYER}"
+           + (f", {len(over)} shapes on other layers: {listing(sorted(over))}" if over else ""))
     return 1 if failures else 0
 
 
@@ -227,10 +440,15 @@ def main():
     parser.add_argument("--plan", default=str(ROOT / "doc" / "bus_plan.rst"))
     parser.add_argument("--odb", default="")
     parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "bus_plan"))
+    parser.add_argument("--routed-top", default="")
+    parser.add_argument("--routed-slice", default="")
     parser.add_argument("--placed", nargs=2, metavar=("EXPECTED", "ODB"))
+    parser.add_argument("--layers", nargs=2, metavar=("TOP_ODB", "SLICE_ODB"))
     args = parser.parse_args()
     if args.placed:
         return check_placed(*args.placed)
+    if args.layers:
+        return check_layers(*args.layers)
 
     # STEP 1: THE TABLE AGAINST THE RTL
     try:
@@ -274,7 +492,7 @@ def main():
     differ, unread = [], set()
     for (name, bit), spots in sorted(places.items()):
         for group_bit in spots:
-            inner = (INNER_NAME[port_prefix(name)] + name.split("_", 1)[1], bit)
+            inner = (SKID_NAME.get(name, INNER_NAME[port_prefix(name)] + name.split("_", 1)[1]), bit)
             output = directions[name] == "output"
             port_side, column_side = (out_of, into) if output else (into, out_of)
             if not output and group_bit not in column_side:
@@ -313,15 +531,27 @@ def main():
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     (work / "expected_pins.json").write_text(json.dumps(expected))
-    placed = subprocess.run(["openroad", "-python", "-exit", "-no_init", "-no_splash", __file__,
-                             "--placed", str(work / "expected_pins.json"), args.odb],
+    status = run_openroad("placed-pins", ["--placed", str(work / "expected_pins.json"), args.odb])
+
+    # STEP 3: LAYERS OF THE ROUTED LEVELS
+    missing = [path for path in (args.routed_top, args.routed_slice) if not path or not Path(path).is_file()]
+    if missing:
+        report(False, "layers", f"not run, the routed database {missing[0] or '(none given)'} is missing")
+        return 1
+    status |= run_openroad("layers", ["--layers", args.routed_top, args.routed_slice])
+    return 1 if failures or status else 0
+
+
+def run_openroad(item, arguments):
+    """One database step under openroad, whose verdict lines are printed here."""
+    result = subprocess.run(["openroad", "-python", "-exit", "-no_init", "-no_splash", __file__, *arguments],
                             capture_output=True, text=True)
-    lines = [line for line in placed.stdout.splitlines() if re.match(r"(PASS|FAIL) ", line)]
+    lines = [line for line in result.stdout.splitlines() if re.match(r"(PASS|FAIL) ", line)]
     print("\n".join(lines))
-    if not lines:
-        report(False, "placed-pins",
-               f"openroad stopped with {placed.returncode}: {placed.stderr.strip()[-200:]}")
-    return 1 if failures or placed.returncode or not lines else 0
+    # A step that fails its items exits with 1 as well, so a crash shows by its traceback.
+    if not lines or result.returncode not in (0, 1) or "Traceback" in result.stderr:
+        report(False, item, f"openroad stopped with {result.returncode}: {result.stderr.strip()[-200:]}")
+    return 1 if result.returncode or not lines or any(line.startswith("FAIL") for line in lines) else 0
 
 
 sys.exit(main())

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -u
 cd "$(dirname "$0")/.."
-work=build/checks/selftest
+work=${SELFTEST_WORK:-build/checks/selftest}
 mkdir -p "$work"
 python=${PYTHON:-python3}
 openroad_python="openroad -python -exit -no_init -no_splash"
@@ -34,16 +34,32 @@ bad_copy() {
 expect_failure vt-share '^FAIL vt_slvt_heavy' $python scripts/vt_share.py tests/cases/vt_slvt_heavy.v
 
 # OUTLINE
-rm -f "$work/widened_channel.odb"
+# A verdict on a missing copy also starts with FAIL, so the patterns ask for the figure.
+rm -f "$work/widened_channel.odb" "$work/halved_core.odb"
 $openroad_python tests/cases/widen_channel.py "${TOP_ODB:-missing}" "$work/widened_channel.odb" \
   > "$work/widen_channel.log" 2>&1
-expect_failure outline '^FAIL channel-east' \
+expect_failure outline-channel '^FAIL channel-east  *[0-9.]* um between' \
   $openroad_python scripts/check_outline.py "${SLICE_ODB:-missing}" "$work/widened_channel.odb"
+$openroad_python tests/cases/halve_core.py "${SLICE_ODB:-missing}" "$work/halved_core.odb" \
+  > "$work/halve_core.log" 2>&1
+expect_failure outline-utilization '^FAIL slice-utilization  *[0-9.]*% of' \
+  $openroad_python scripts/check_outline.py "$work/halved_core.odb" "${TOP_ODB:-missing}"
 
 # BUS PLAN
 bad_copy tests/cases/bus_plan_overlap.sed doc/bus_plan.rst "$work/bus_plan_overlap.rst"
 expect_failure bus-plan '^FAIL nw-edge .*twice: 212' \
   $python scripts/bus_plan.py --plan "$work/bus_plan_overlap.rst" --work "$work/bus_plan"
+rm -f "$work/station_moved.odb" "$work/low_layer_slice.odb" "$work/low_layer_top.odb"
+$openroad_python tests/cases/bus_plan_station_moved.py "${TOP_ODB:-missing}" "$work/station_moved.odb" \
+  > "$work/station_moved.log" 2>&1
+expect_failure bus-plan-station '^FAIL station .*station ne: [0-9]* flops, centre' \
+  $python scripts/bus_plan.py --odb "$work/station_moved.odb" --work "$work/bus_plan_station"
+$openroad_python tests/cases/bus_plan_low_layer.py "${SLICE_ODB:-missing}" "$work/low_layer_slice.odb" \
+  "${ROUTED_TOP_ODB:-missing}" "$work/low_layer_top.odb" > "$work/low_layer.log" 2>&1
+expect_failure bus-plan-slice-layer '^FAIL feedthrough-layer .*ft_edge_i\[0\] (0% on M6)' \
+  $openroad_python scripts/bus_plan.py --layers "${ROUTED_TOP_ODB:-missing}" "$work/low_layer_slice.odb"
+expect_failure bus-plan-top-layer '^FAIL over-slices .*crd_valid on M5' \
+  $openroad_python scripts/bus_plan.py --layers "$work/low_layer_top.odb" "${SLICE_ODB:-missing}"
 
 # FOUR-STATE RESET RUN
 bad_copy tests/cases/xprop_gate_without_reset.sed rtl/cbuf_pool.sv "$work/cbuf_pool.sv"

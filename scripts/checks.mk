@@ -4,6 +4,7 @@ PYTHON ?= python3
 OPENROAD_PYTHON = openroad -python -exit -no_init -no_splash
 CHECK_SLICE_ODB ?= $(SLICE_RESULTS)/6_final.odb
 CHECK_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+CHECKS_WORK ?= $(CURDIR)/build/checks
 
 .PHONY: check-xprop check-vt check-outline check-bus-plan check-selftest
 
@@ -19,11 +20,14 @@ check-vt:
 check-outline:
 	$(OPENROAD_PYTHON) scripts/check_outline.py $(CHECK_SLICE_ODB) $(CHECK_TOP_ODB)
 
+# Pins and stations against the placed top, layers against both routed levels
 BUS_PLAN_ODB ?= $(TOP_PLACED_ODB)
 check-bus-plan:
-	$(PYTHON) scripts/bus_plan.py --odb "$(BUS_PLAN_ODB)"
+	$(PYTHON) scripts/bus_plan.py --odb "$(BUS_PLAN_ODB)" --routed-top "$(CHECK_TOP_ODB)" \
+	  --routed-slice "$(CHECK_SLICE_ODB)" --work $(CHECKS_WORK)/bus_plan
 
 # Every check must fail on its bad input in tests/cases. The outline case
 # moves the slices in a copy of the placed top.
 check-selftest:
-	PYTHON=$(PYTHON) SLICE_ODB=$(CHECK_SLICE_ODB) TOP_ODB=$(TOP_PLACED_ODB) bash scripts/check_selftest.sh
+	PYTHON=$(PYTHON) SLICE_ODB=$(CHECK_SLICE_ODB) TOP_ODB=$(TOP_PLACED_ODB) ROUTED_TOP_ODB=$(CHECK_TOP_ODB) \
+	  SELFTEST_WORK=$(CHECKS_WORK)/selftest bash scripts/check_selftest.sh
