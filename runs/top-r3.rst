@@ -44,3 +44,23 @@ and -38.7 ps), the east bank's (-43.7 ps), and the clock gate enable from
 ``mem_wready`` (-55.1 ps) that was already short after the tree. The worst
 hold endpoints are AXI4-Lite request registers in the register block
 (-10.5 ps at the fast corner).
+
+Sign-off
+--------
+
+``signoff run signoff/mastic_cbuf.toml -j 8 --record`` first stopped every
+timing-based check with "a macro's lib has no entry for TT", because the
+slice's ``[[macro]]`` named no typical view. With it added, those checks ran
+again under ``--only`` (out folder ``mastic_cbuf_rest``)::
+
+  FAIL  slack   fail setup/func/SS: -0.057986 ns, _79453_/QN to u_pool.g_bank[0].u_bank.u_macro/addr_in[1]; 32 of 26799 endpoints miss
+                fail hold/func/FF: -0.013252 ns, u_lite.req_wdata[6]$_DFFE_PP_/QN to u_regs.access_wdata[6]$_DFFE_PP_/D; 64 endpoints miss
+  FAIL  ir      fail drop/VDD: 13.33 % (at most 1.4), 93.3 mV at u_slice_nw (74.997, 152.143)
+  FAIL  electrical  fail slew/func/SS: 156 pins over; worst _68151_/Y 0.5121 ns (at most 0.32)
+  FAIL  rtl     fail registers: 512 of 11797 registers' next states differ from the RTL: u_spill.buffer_data[1][0], ...
+  FAIL  crossings  fail unlisted/func: 24 crossings with no [[crossing]] entry: u_slice_ne.cfg_rdata[31] (asynchronous) to u_regs.edge_rdata[63] (clk), ...
+
+lock, placement, design, grid, bench, coverage, macros, routing, lvs, mutants,
+drc, goals, size, structure, equiv, parasitics, corners, gatesim and power
+passed; levels is open because the slice's run is. Every miss stands in
+signoff/pending.

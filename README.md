@@ -46,6 +46,9 @@ Targets and results
 | top global and detailed routing | no overflow, no violation | 0 and 0 | top-r3 (runs/top-grt-9.rst, runs/top-r3.rst) |
 | top timing, flow's extraction | setup and hold met | setup -58.0 ps (TNS -482 ps) at the pool banks' address inputs and one clock gate enable; hold -10.5 ps at the fast corner | top-r3 |
 | top utilization | none set | 84.3% of the core outside the slices | top-r3 |
+| top sign-off | SIGNOFF PASS | FAIL: lock, placement, design, grid, bench, coverage, macros, routing, lvs, mutants, drc, goals, size, structure, equiv, parasitics, corners, gatesim and power pass; ir, slack, electrical, rtl and crossings fail, listed in signoff/pending | `signoff run signoff/mastic_cbuf.toml` on top-r3, completed with `--only` for the checks that the first run could not start (clocks, sdc, constrained, exceptions still running when this was written) |
+| top static IR drop | 1.4% per rail | 13.3%, at the slices | same |
+| flat timing, both levels | setup and hold met | setup -58.0 ps, hold -50.3 ps (SS) and -46.0 ps (FF) | `make check-flat-timing` on top-r3 and slice-r7 |
 | idle cell power | at most 15% of full load | not measured yet | |
 | latency bounds on the routed netlist | 9 and 7 cycles | not measured yet on the routed top | |
 
@@ -104,6 +107,14 @@ Open points
   after global routing (top-r3). The fix is a two-entry buffer whose entries
   load only on the input handshake, with `mem_wready` moving the read pointer
   alone.
+- Top IR drop is 13.3% at the slices against 1.4%: the slices take their
+  supply only where the top's M7 straps cross their M6 pins. Together with
+  the slice's own drop this calls for a new slice grid and a denser joint.
+- Flat hold across the levels is -50 ps where the top's view-based timing
+  shows -13 ps; the paths have not been read yet.
+- The rtl check finds 512 registers of the spill engine's write buffer whose
+  next state differs from the RTL, and the four-state reset simulation no
+  longer compiles in Icarus. Both are open.
 - Slice IR drop is 2.85% against its 0.6% share. The M6 straps are 0.16 um,
   kept narrow for the 928 feedthrough tracks, and the M5 straps over the bank
   are 0.12 um. A denser grid over the bank changes the slice's pin shapes and
