@@ -64,3 +64,8 @@ lock, placement, design, grid, bench, coverage, macros, routing, lvs, mutants,
 drc, goals, size, structure, equiv, parasitics, corners, gatesim and power
 passed; levels is open because the slice's run is. Every miss stands in
 signoff/pending.
+
+The ``--only`` run then also finished clocks (35 port registers over the
+58.8 ps port skew, worst 63.3 ps; one clock pin at 110 ps slew at TT) and
+constrained (126 untimed output bits) as failed, and sdc and exceptions as
+passed.

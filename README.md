@@ -46,7 +46,7 @@ Targets and results
 | top global and detailed routing | no overflow, no violation | 0 and 0 | top-r3 (runs/top-grt-9.rst, runs/top-r3.rst) |
 | top timing, flow's extraction | setup and hold met | setup -58.0 ps (TNS -482 ps) at the pool banks' address inputs and one clock gate enable; hold -10.5 ps at the fast corner | top-r3 |
 | top utilization | none set | 84.3% of the core outside the slices | top-r3 |
-| top sign-off | SIGNOFF PASS | FAIL: lock, placement, design, grid, bench, coverage, macros, routing, lvs, mutants, drc, goals, size, structure, equiv, parasitics, corners, gatesim and power pass; ir, slack, electrical, rtl and crossings fail, listed in signoff/pending | `signoff run signoff/mastic_cbuf.toml` on top-r3, completed with `--only` for the checks that the first run could not start (clocks, sdc, constrained, exceptions still running when this was written) |
+| top sign-off | SIGNOFF PASS | FAIL: lock, placement, design, grid, bench, coverage, macros, routing, lvs, mutants, drc, goals, size, structure, equiv, parasitics, corners, gatesim and power pass; ir, slack, electrical, rtl, crossings, clocks and constrained fail, and sdc and exceptions pass; all misses listed in signoff/pending | `signoff run signoff/mastic_cbuf.toml` on top-r3, completed with `--only` for the checks that the first run could not start |
 | top static IR drop | 1.4% per rail | 13.3%, at the slices | same |
 | flat timing, both levels | setup and hold met | setup -58.0 ps, hold -50.3 ps (SS) and -46.0 ps (FF) | `make check-flat-timing` on top-r3 and slice-r7 |
 | idle cell power | at most 15% of full load | not measured yet | |
