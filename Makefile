@@ -37,7 +37,8 @@ signoff-top: signoff-slice top-final
 
 own-checks: signoff-top
 	$(MAKE) -k check-xprop check-vt check-outline check-bus-plan check-selftest \
-	  check-scan-shift check-latency check-flat-timing check-idle-power
+	  check-scan-shift check-latency check-flat-timing check-flat-timing-selftest \
+	  check-idle-power check-idle-power-selftest
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels.

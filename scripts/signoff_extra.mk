@@ -167,8 +167,8 @@ $(POWER_TOP) &: $(FLAT_TOP_V) scripts/power/wrap_top.py
 
 # The C++ is compiled without optimisation: at -O1 the trace's set-up code
 # alone takes about an hour on two threads, and the run only lasts seconds.
-# The DFG optimizer is off: with both routed netlists linked in, Verilator
-# 5.046 stops in V3Localize on the bench's forked register reads after it.
+# The DFG optimizer is off: with the routed slice linked into the placed top,
+# Verilator 5.046 stops in V3Localize on the bench's forked register reads.
 $(POWER_BENCH): $(POWER_SOURCES) scripts/power/tracing.vlt
 	mkdir -p $(POWER_DIR)/bench
 	verilator --binary --timing --trace-saif --trace-underscore -fno-dfg -j 2 -o Vpower_activity \
