@@ -49,8 +49,9 @@ Targets and results
 | top sign-off | SIGNOFF PASS | FAIL: lock, placement, design, grid, bench, coverage, macros, routing, lvs, mutants, drc, goals, size, structure, equiv, parasitics, corners, gatesim and power pass; ir, slack, electrical, rtl, crossings, clocks and constrained fail, and sdc and exceptions pass; all misses listed in signoff/pending | `signoff run signoff/mastic_cbuf.toml` on top-r3, completed with `--only` for the checks that the first run could not start |
 | top static IR drop | 1.4% per rail | 13.3%, at the slices | same |
 | flat timing, both levels | setup and hold met | setup -58.0 ps, hold -50.3 ps (SS) and -46.0 ps (FF) | `make check-flat-timing` on top-r3 and slice-r7 |
-| idle cell power | at most 15% of full load | not measured yet | |
-| latency bounds on the routed netlist | 9 and 7 cycles | not measured yet on the routed top | |
+| idle cell power | at most 15% of full load | 38.7% (21.63 mW idle, 55.88 mW steady), mostly the clock tree | `make check-idle-power` on top-r3 and slice-r7 |
+| latency bounds on the routed netlist | 9 and 7 cycles | pool read 4 to 7, credit 3 | `make check-latency` on top-r3 and slice-r7 |
+| scan shift through every chain | all chains shift | slice 4 chains, top 20 chains, 40,148 flops | `make check-scan-shift` on the routed netlists |
 
 Using it
 --------
