@@ -5,11 +5,13 @@
 # bank's address logic. The same database took 53 hold buffers and met hold
 # in a session that repaired hold alone. Slew, setup and hold are repaired
 # once more, each on its own, and the changed nets get new guides.
+# Detailed routing took top-r6's worst setup path from -13.2 ps on the
+# global routes to -77.7 ps, so setup is repaired to a 20 ps margin here.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
