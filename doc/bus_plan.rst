@@ -328,8 +328,9 @@ tables of the design plan (sections Pool arbitration and Credit path).
      - 0, 1
    * - overflow (``ovf_*``)
      - 256 + 20
-     - slice register, two-entry queue at the slice's inner edge, then the
-       bank's write port or the spill engine (``spl_*``)
+     - slice register, two-entry queue (at the inner edge for NW and SW,
+       between the banks for NE and SE), then the bank's write port or the
+       spill engine (``spl_*``)
      - 0, 1, 2
    * - refill writes (``rwr_*``)
      - 256 + 9
@@ -353,7 +354,18 @@ tables of the design plan (sections Pool arbitration and Credit path).
      - 
 
 The pool read request has no station because the arbiter must see it in the
-cycle after the slice's request register. It runs from the slice's inner edge
+cycle after the slice's request register.
+
+The east slices' overflow queues stand beside the banks, not at the slice. A
+queue's outputs go to the write ports of both banks, which face the strip
+between them, and to the spill engine on the west side. In top-r6 and top-r8
+the timing-driven placer put the NE queue between the banks (centre 6.6 um
+from the west bank) and the SE queue over the east half of the east bank,
+each on every run. The NE slice's flits then cross the east bank in the cycle
+from the slice register to the queue, which has a whole cycle for about
+70 um. Held at the slice, the queue would move the same crossing into the
+cycle from the queue to the bank, where the queue's read index already
+misses setup (top-r6, about -60 ps into the west bank and the NE slice). It runs from the slice's inner edge
 to the central strip between the banks. The east slices' spill flits go from
 their overflow queue to the spill engine on the west side across the whole
 column with no station at the top. A station may be needed there once the

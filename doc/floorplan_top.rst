@@ -338,8 +338,9 @@ The bus plan lists the stations of each long bus. Their physical side:
      - slice inner edge to the strip, with no station
      - about 65 across, plus up to 90 along the column
    * - overflow
-     - slice inner edge to its queue at that edge, then to the strip or to
-       the spill engine on the west side
+     - slice inner edge to its queue (at that edge for the west slices,
+       between the banks for the east ones), then to the strip or to the
+       spill engine on the west side
      - up to 130 for the east slices' spill flits
    * - memory port
      - spill engine on the west side to the NW and SW inner edges, then

@@ -16,6 +16,7 @@ DIE_EDGE = {"mem_": "west", "axil_": "west", "crd_": "east"}
 SLICE = {"NW": "u_slice_nw", "NE": "u_slice_ne", "SW": "u_slice_sw", "SE": "u_slice_se"}
 SLICE_OF_PORT = ["u_slice_nw", "u_slice_ne", "u_slice_sw", "u_slice_se"]    # fabric ports 0 to 3
 POOL_BANK = "u_pool.g_bank[{}].u_bank.u_macro"
+EAST_SLICES = ("u_slice_ne", "u_slice_se")
 
 # Registers of the long buses as the bus plan places them: the instance name
 # pattern of their flops, and the slice, pool bank or die half that must lie
@@ -25,7 +26,8 @@ STATIONS = (
      for bank in range(2)]
     + [(f"pool read data, station {slice_name[-2:]}", rf"u_pool\.g_station\[{port}\]\.station_",
         ("slice", slice_name)) for port, slice_name in enumerate(SLICE_OF_PORT)]
-    + [(f"overflow queue {slice_name[-2:]}", rf"u_pool\.g_overflow\[{port}\]\.", ("slice", slice_name))
+    + [(f"overflow queue {slice_name[-2:]}", rf"u_pool\.g_overflow\[{port}\]\.",
+        ("bank", None) if slice_name in EAST_SLICES else ("slice", slice_name))
        for port, slice_name in enumerate(SLICE_OF_PORT)]
     + [("refill queue", r"u_pool\.u_refill_queue\.", ("bank", None)),
        ("credit message register", r"u_credit\.(crd_|lane_|message_)", ("slice", "u_slice_ne")),
