@@ -36,7 +36,7 @@ signoff-top: signoff-slice top-final
 	$(SIGNOFF) run signoff/mastic_cbuf.toml -j 6 --out build/signoff/mastic_cbuf
 
 own-checks: signoff-top
-	$(MAKE) -k check-xprop check-vt check-outline check-bus-plan check-selftest \
+	$(MAKE) -k check-xprop check-vt check-outline check-bus-plan check-nested-drc check-selftest \
 	  check-scan-shift check-latency check-flat-timing check-flat-timing-selftest \
 	  check-idle-power check-idle-power-selftest
 

@@ -61,6 +61,12 @@ expect_failure bus-plan-slice-layer '^FAIL feedthrough-layer .*ft_edge_i\[0\] (0
 expect_failure bus-plan-top-layer '^FAIL over-slices .*crd_valid on M5' \
   $openroad_python scripts/bus_plan.py --layers "$work/low_layer_top.odb" "${SLICE_ODB:-missing}"
 
+# NESTED MACRO DRC
+# The top GDS as it is has no metal under the slices' pads on the register
+# file supply bars.
+expect_failure nested-macro-drc '^FAIL nested-macro-drc [0-9]* markers .*M4.W.3 [1-9]' \
+  $python scripts/nested_macro_drc.py --gds "${TOP_GDS:-missing}" --without-bars --work "$work/nested_macro_drc"
+
 # FOUR-STATE RESET RUN
 bad_copy tests/cases/xprop_gate_without_reset.sed rtl/cbuf_pool.sv "$work/cbuf_pool.sv"
 expect_failure xprop-gate '^FAIL u_pool.g_station\[0\].u_gate' \

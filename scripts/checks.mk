@@ -4,9 +4,10 @@ PYTHON ?= python3
 OPENROAD_PYTHON = openroad -python -exit -no_init -no_splash
 CHECK_SLICE_ODB ?= $(SLICE_RESULTS)/6_final.odb
 CHECK_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+CHECK_TOP_GDS ?= $(TOP_RESULTS)/6_final.gds
 CHECKS_WORK ?= $(CURDIR)/build/checks
 
-.PHONY: check-xprop check-vt check-outline check-bus-plan check-selftest
+.PHONY: check-xprop check-vt check-outline check-bus-plan check-nested-drc check-selftest
 
 check-xprop:
 	$(PYTHON) scripts/xprop/run_xprop.py
@@ -26,8 +27,14 @@ check-bus-plan:
 	$(PYTHON) scripts/bus_plan.py --odb "$(BUS_PLAN_ODB)" --routed-top "$(CHECK_TOP_ODB)" \
 	  --routed-slice "$(CHECK_SLICE_ODB)" --work $(CHECKS_WORK)/bus_plan
 
+# M4 rules of the kit deck on a copy of the top GDS with the supply bars of
+# the black-box register files inside the slices drawn from their LEF
+check-nested-drc:
+	$(PYTHON) scripts/nested_macro_drc.py --gds "$(CHECK_TOP_GDS)" --work $(CHECKS_WORK)/nested_macro_drc
+
 # Every check must fail on its bad input in tests/cases. The outline case
 # moves the slices in a copy of the placed top.
 check-selftest:
 	PYTHON=$(PYTHON) SLICE_ODB=$(CHECK_SLICE_ODB) TOP_ODB=$(TOP_PLACED_ODB) ROUTED_TOP_ODB=$(CHECK_TOP_ODB) \
+	  TOP_GDS=$(CHECK_TOP_GDS) \
 	  SELFTEST_WORK=$(CHECKS_WORK)/selftest bash scripts/check_selftest.sh
