@@ -4,7 +4,11 @@ TOP_CONFIG = $(CURDIR)/flow/mastic_cbuf/config.mk
 TOP_WORK = $(FLOW_BUILD)/mastic_cbuf
 TOP_RESULTS = $(TOP_WORK)/results/asap7/mastic_cbuf/base
 TOP_CORES ?= 6
-TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK)
+# Threshold swaps on the routed database, from the generated list, as for the
+# slice.
+TOP_ECO = $(wildcard $(CURDIR)/flow/mastic_cbuf/eco_swaps.tcl)
+TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+  $(if $(TOP_ECO),PRE_FILLCELL_TCL=$(TOP_ECO))
 TOP_SYNTH_V = $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
 
