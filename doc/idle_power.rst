@@ -603,6 +603,106 @@ slices' first buffers (0.05 mW), the ungated branches to the input stages
 (0.05 mW) and the ``clk_axil`` tree (0.04 mW). With the gates lower in the
 tree, as in the second case, it is about 0.8 mW.
 
+Prototype
+---------
+
+We built a prototype of all three steps, except the gate of ``u_spill`` and
+``u_write_skid``, and took both levels to an early stage for an estimate.
+None of it is in the design yet: the RTL, synthesis and layouts described
+elsewhere in this repository are the frozen ones.
+Each slice has its root gate (``u_clock_gate``) and the column has four gates
+(``u_pool_gate``, ``u_alloc_gate``, ``u_credit_gate``, ``u_regs_gate``). Each
+gate opens on its unit's requests and on reset, and a flag registered behind
+the gate keeps it open while the unit reports work in flight on a new
+``busy`` output. Three groups of registers stay on the ungated clock: the
+slice's input stage, ``crd_hold`` of ``cbuf_credit``, and the quota compare
+(``room``) of ``cbuf_pool_alloc``, since a quota can be written while the
+allocator sleeps.
+
+Synthesis of the two levels gave these counts. A flop counts as gated when a
+clock gate lies between its clock pin and the port. The top's figures leave
+out the slices, which are black boxes there.
+
+.. list-table:: Clock gates and ungated flops after synthesis
+   :header-rows: 1
+
+   * - netlist
+     - slice gates
+     - slice flops behind no gate
+     - top gates
+     - top flops behind no gate
+   * - frozen RTL, synthesis as today
+     - 198
+     - 1,469
+     - 409
+     - 1,051
+   * - frozen RTL, reset in every enable
+     - 298
+     - 460
+     - 456
+     - 657
+   * - prototype RTL, reset in every enable
+     - 299
+     - 3
+     - 460
+     - 232
+
+The top's gate counts include the 16 gates written into the RTL before, and
+the prototype's four column gates. Of the 232 top flops left, 120 are in
+``u_spill`` and 6 in ``u_write_skid``, which have no gate yet, and 12 are the
+quota compare and ``crd_hold``.
+
+Both benches pass on the prototype RTL (``signoff run ... --only bench``, 13
+of 13 items for the slice and 15 of 15 for the top). In the RTL workload
+every root and column gate is closed for the whole idle window. The slice
+gates and ``u_credit_gate`` are open for the whole steady window, and the
+pool, allocator and register gates stay closed in it.
+
+``make check-idle-power FLAT_SLICE_STAGE=4_cts FLAT_TOP_STAGE=3_place
+PARASITICS_ESTIMATE=1`` on the slice after its clock tree and the top after
+placement (placed against the views of the placed slice) gave::
+
+  steady  2232.000 to  6936.000 ns  cells   45.838 mW  (total  199.161 mW, macros  153.322 mW)
+  idle    6956.000 to  9308.000 ns  cells    1.308 mW  (total    8.236 mW, macros    6.928 mW)
+  PASS idle-power: idle cells at 2.85% of full load (limit 15%)
+
+Of the 1.31 mW, 0.41 mW is leakage and 0.61 mW is in the clock group. The
+top has no clock tree at this stage, so its tree is missing from both
+windows. Measured on top-r3, the top's tree drew 3.23 mW in idle, and the
+part that stays above the column gates (the trunk, the branches to the
+slices and the ``u_spill`` share of 0.58 mW) was about 0.9 mW. With that
+added, the idle share would be near 5%. This is an estimate, and a routed
+run is still needed for the figure.
+
+To run the workload on the gated netlists, the clock gate model of the gate
+simulation had to start with its latch open. The benches raise the clock at
+time zero, and a latch that starts closed swallowed that first reset edge
+below the root gates, so the outputs read high in the first reset cycle.
+
+Timing of the enables is the cost. After the slice's clock tree, the root
+gate's clock pin is 154 ps from the port and the input stage's flops 525 ps,
+a setup skew of 406 ps on the enable, and repair closed it. After the top's
+clock tree (on one thread, against the placed views), 140 endpoints were left
+below zero, worst -65.4 ps at the enable of a register gate inside
+``u_credit``, and the column gates' enables lose up to 545 ps of skew. The
+macros had to take their clock from the gate tree of the unit that held
+them before the tree, found by the name recorded when their pins are parked.
+
+Not done or not checked in the prototype:
+
+* the gate of ``u_spill`` and ``u_write_skid``,
+* routing, extraction and the idle figure on routed databases,
+* the unchanged design at the same stages, for a like-for-like baseline,
+* equivalence, coverage and scan shift on the prototype RTL. The top's
+  mutant run (``signoff run signoff/mastic_cbuf.toml --only mutants``)
+  caught 24 of 30 in its sample of all logic, against the 85% bar, and
+  passed its control sample. Two of the six survivors hold a gate open
+  (``credit_wake``, and the test enable of a slice's root gate), as does one
+  survivor of the control sample (the busy of ``cbuf_pool_alloc``). No bench
+  check sees an open gate yet, since the benches judge function only. The
+  other four survivors were not compared with a run on the frozen RTL,
+* timing of the enables at sign-off quality.
+
 Risks
 -----
 
