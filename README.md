@@ -12,18 +12,20 @@ clock sets quotas, tenants and the DRAM rings. The target is ASAP7 at 850 MHz
 in the SS corner, with the slice hardened once (`cbuf_slice`) and placed four
 times in the top level (`mastic_cbuf`).
 
-![Routed top level (top-r6), with the four slices as blocks](runs/top-r6-final.png)
+![Routed top level (top-r8 with its ECO), with the four slices as blocks](runs/top-r8-final.png)
 
 **Status: the slice is signed off, the top is not.** RTL freeze is declared
 at commit 902ac61, with the outline below (runs/rtl-freeze.rst). The slice
 on the frozen RTL (slice-r8, with the threshold-swap ECO of slice-r8-eco)
-passes the whole sign-off (SIGNOFF PASS, runs/slice-r8-eco.rst). The top on
-the frozen RTL (top-r6) is routed to GDS with no router violation and has
-been through the whole sign-off, which fails on slack, slew, IR drop, port
-skew and one DRC rule (runs/top-r6.rst, signoff/pending). The IR changes and
-the second repair at global routing that followed are in the flow but not
-yet signed off (top-r7). Figures that rest on the typical-only SRAM models
-are estimates.
+passes the whole sign-off (SIGNOFF PASS, runs/slice-r8-eco.rst), rerun on
+its views with the supply pieces. The top on the frozen RTL (top-r8, with a
+threshold-swap ECO) is routed to GDS and has been through the whole
+sign-off (runs/top-r8.rst). IR drop now passes. It misses setup by 29.1 ps
+and hold by 14.4 ps, 7 pins are over the slew limit, port skew and one
+clock net's slew are over, and detailed routing left two spacing markers at
+a pool bank's pin edge. Every miss is in signoff/pending. The drc check's
+M4.W.3 markers come from a limitation of the sign-off command (see below).
+Figures that rest on the typical-only SRAM models are estimates.
 
 Outline at freeze: die 416 x 208 um, slice 146 x 98 um, routed slice
 utilization 53.8% (slice-r8), channels between slices 7.8 um.
@@ -41,23 +43,23 @@ Targets and results
 | coverage | 90% of lines and branches | top 99.4% and 99.0%; slice 100% and 100% (through the top's bench) | top at 902ac61; slice-r8-eco sign-off |
 | core clock, slice | 850 MHz at SS | setup +3.2 ps (feedthroughs), +12.6 ps (registers); hold +3.3 ps at FF | slice-r8-eco sign-off (runs/slice-r8-eco.rst) |
 | slice utilization, routed | 54% | 53.8% | slice-r8 (146 x 98 um) |
-| SLVT share | at most 32% per level | slice 6.5%, top 6.8% | `make check-vt` on slice-r8-eco and top-r6 |
+| SLVT share | at most 32% per level | slice 6.5%, top 7.9% | `make check-vt` on slice-r8-eco and top-r8 with its ECO |
 | slice cells (plan) | about 21,000 | 33,641 placed | slice-r8 |
 | top cells (plan) | about 17,000 | 47,326 synthesized | `make top-synth`, commit 4a6768b |
 | channels between slices | at most 10 um | 7.8 um | top floorplan |
 | slice static IR drop | 0.6% per rail | 0.29% (VDD), 0.26% (VSS) | slice-r8-eco sign-off |
 | slice slew | 320 ps | worst 297 ps | slice-r8 sign-off |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | slice-r8-eco |
-| top global and detailed routing | no overflow, no violation | 0 overflow, 0 router violations | top-r6 (runs/top-r6.rst) |
-| top timing, sign-off | setup and hold met | setup -77.7 ps at SS, output setup -18.9 ps, hold -22.8 ps at FF | top-r6 sign-off |
-| top utilization | none set | cell area 9,254 um2, 59,572 cells | top-r6 sign-off |
-| top sign-off | SIGNOFF PASS | FAIL: slack, electrical, clocks, ir and drc; every miss is in signoff/pending | top-r6 |
-| top static IR drop | 1.4% per rail | 4.37% (VDD), 4.53% (VSS) at the slices; 1.29% and 1.08% with the slice pins in pieces and the register file straps, on a copy of top-r5d | top-r6 sign-off; `--only ir` on the copy |
-| flat timing, both levels | setup and hold met | setup -64.4 ps, hold -6.1 ps (SS) and -13.9 ps (FF), with the slice's coupling kept at its port nodes | `make check-flat-timing` on top-r3 and slice-r7 |
-| idle cell power | at most 15% of full load | 38.7% (21.63 mW idle, 55.88 mW steady), mostly the clock tree | `make check-idle-power` on top-r3 and slice-r7 |
-| latency bounds on the routed netlist | 9 and 7 cycles | pool read 4 to 7, credit 3 | `make check-latency` on top-r6 and slice-r8-eco |
-| scan shift through every chain | all chains shift | slice 4 chains, top 20 chains, 40,611 flops | `make check-scan-shift` on top-r6 and slice-r8-eco |
-| four-state reset run | no unknown control output | passes | `make check-xprop` at 902ac61 |
+| top global and detailed routing | no overflow, no violation | 0 overflow, 2 router violations (M2 spacing at the west pool bank's pin edge) | top-r8 (runs/top-r8.rst) |
+| top timing, sign-off | setup and hold met | setup -29.1 ps at SS (6 endpoints), hold -14.4 ps at FF (102); output setup met | top-r8 sign-off, after its ECO |
+| top utilization | none set | cell area 9,262 um2, 59,294 cells | top-r8 sign-off, after its ECO |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; routing, drc, slack, clocks and electrical are open, each with its row in signoff/pending | top-r8 with its ECO |
+| top static IR drop | 1.4% per rail | 1.34% (VDD, 9.4 mV), 1.17% (VSS, 8.2 mV) | top-r8 sign-off |
+| flat timing, both levels | setup and hold met | setup -77.0 ps, hold -14.4 ps (SS) and -30.0 ps (FF) | `make check-flat-timing` on top-r8 and slice-r8-eco |
+| idle cell power | at most 15% of full load | 38.0% (21.54 mW idle, 56.65 mW steady), mostly the clock tree | `make check-idle-power` on top-r8 and slice-r8-eco |
+| latency bounds on the routed netlist | 9 and 7 cycles | pool read 4 to 7, credit 3 | `make check-latency` on top-r8 and slice-r8-eco |
+| scan shift through every chain | all chains shift | slice 4 chains, top 20 chains, 40,611 flops | `make check-scan-shift` on top-r8 and slice-r8-eco |
+| four-state reset run | no unknown control output | passes (40 outputs, 16 clock gates) | `make check-xprop` at 9301d4d |
 
 Using it
 --------
@@ -81,7 +83,7 @@ Other targets:
 | target | what |
 |---|---|
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-abstract` | slice flow stages, with the ECO's threshold swaps (flow/cbuf_slice/eco.tcl) before fill, and its views (8 threads) |
-| `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-abstract` | top flow stages and its views (6 threads) |
+| `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-abstract` | top flow stages, with the ECO's threshold swaps (flow/mastic_cbuf/eco_swaps.tcl, written by scripts/eco/vt_swaps.tcl) before fill, and its views (6 threads) |
 | `make signoff` | both levels from their sources to GDS, `signoff run` at each level, then the own checks |
 | `make views` | hand-off views of both levels in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make top-power-sources` | the top's feed points for the `[power]` table of its sign-off configuration |
@@ -91,6 +93,7 @@ Other targets:
 | `make check-scan-shift`, `check-latency` | scan shift through every chain, and both latency bounds, on the netlists |
 | `make check-flat-timing`, `check-idle-power` | flat timing of both levels with extracted parasitics, idle against full-load cell power |
 | `make check-vt`, `check-outline`, `check-bus-plan`, `check-floorplan` | SLVT share, utilization and channels, bus plan, floorplan |
+| `make check-nested-drc` | the flow deck's M4 rules on the top GDS with the nested register files' supply bars drawn, in place of the sign-off's drc for those markers |
 | `make check-selftest` and the `-selftest`/`-bad` targets | each own check on a bad input, expected to fail |
 
 Documents
@@ -108,32 +111,54 @@ Documents
 Open points
 -----------
 
-- The top misses timing after detailed routing (top-r6). Nets in the
-  column's east strip are routed up to three times their span, and overflow
-  queue 1 was placed next to NW, 59 um from the NE slice that feeds it. The
-  flow's one repair at global routing left hold unmended; a second repair
-  (flow/mastic_cbuf/post_global_route.tcl) met hold at global routing in
-  top-r7, whose setup was -38.1 ps there and whose detailed routing stalled
-  at 2 violations. top-r7 was not signed off.
-- Top IR drop. Sign-off draws each slice's current at the middle of each
-  supply pin rectangle. The slice's views now give the straps in 2 um
-  pieces of the same metal (flow/common/supply_pieces.tcl), and one more M6
-  pair crosses the free list's register file. On a copy of top-r5d the
-  sign-off's ir check gives 1.29% and 1.08% with both. The pieces change
-  only how the view describes the straps; the drop along a strap between
-  crossings is left out of the figure (under 1 mV by hand). The slice's
-  views in the canonical folder were not yet rewritten with the pieces.
-- 448 markers of the M4 width rule M4.W.3 in top-r6's DRC, from the west
-  die edge; not diagnosed.
-- Idle power is 38.7% of full load against 15% (top-r3). doc/idle_power.rst
+- The top misses setup by 29.1 ps at SS and hold by 14.4 ps at FF after
+  its threshold ECO (top-r8, runs/top-r8.rst), and 7 pins are over the slew
+  limit. The setup misses start at flops behind clock gates, which are
+  clocked about 130 ps after the register tree's flops, and the hold paths
+  already consist of R cells and hold buffers. Threshold swaps keep every
+  wire and were all that the routed database took cleanly. The rest needs
+  resized cells and hold buffers with rerouting, or a tree that balances the
+  gated branches better.
+- Detailed routing of top-r8 stopped at two M2 spacing markers of one net
+  against the west pool bank's pin edge, as top-r7's did at the same edge.
+  Rerouting that net alone gave 11 markers after its first pass and was
+  stopped. A wider halo on the banks' pin edges is the next thing to try.
+- The drc check at the top reports 448 M4.W.3 markers, all of them the
+  slices' M4 via pads on the supply bars of the register files inside the
+  slices. These macros are black boxes with no layout. The slice's own drc
+  draws their LEF bars and passes, but the top's does not draw the macros
+  nested in a hardened slice, although they are listed under `[[macro]]` at
+  both levels. The row in signoff/pending is marked as a limitation of the
+  sign-off command, and `make check-nested-drc` stands in for it. It runs the
+  flow deck's M4 rules (M4.W.1 to M4.W.3, M4.W.5, M4.S.1, M4.S.2) on a copy of
+  the top GDS with the bars drawn, clipped to the macro's M4 blockage. It
+  gives 0 markers on top-r8, and 20,416 M4.W.3 markers on the GDS as it is,
+  which is its bad input. M4.S.3 to M4.S.5 are left out of it, since the
+  routed top breaks them in thousands of places with or without the bars and
+  the sign-off counts them as rules that stock blocks break too.
+- Top IR drop passes at 1.34% and 1.17% (top-r8). The slice's views give
+  the supply straps in 2 um pieces of the same metal
+  (flow/common/supply_pieces.tcl), because the sign-off draws each slice's
+  current at the middle of each pin rectangle, and one more M6 pair crosses
+  the free list's register file. The pieces change only how the view
+  describes the straps. The drop along a strap between crossings is left
+  out of the figure (under 1 mV by a hand estimate), and VDD's margin is
+  thin.
+- Idle power is 38.0% of full load against 15% (top-r8). doc/idle_power.rst
   breaks it down and plans the fix: the reset in every register enable, a
-  gate at each slice's clock root and gates for the column's units. The last
-  two change the frozen RTL.
-- Flat timing (top-r3, slice-r7) misses setup by 64.4 ps and hold by 13.9 ps
-  at FF. The check now keeps the slice extraction's coupling at its port
-  nodes, which OpenSTA had dropped (up to 30 fF on a feedthrough), and takes
-  the top's own registers as the reference of the port budgets. It was not
-  run on top-r6.
+  gate at each slice's clock root and gates for the column's units. A
+  prototype of the plan gave an estimate of 2.85% on the slice after its
+  tree and the placed top, but it is not in the design. It changes the
+  frozen RTL, costs enable timing, and needs a bench check that the gates
+  close.
+- Flat timing (top-r8, slice-r8-eco) misses setup by 77.0 ps (mem_bvalid
+  into the spill engine through the NW feedthrough) and hold by 30.0 ps at
+  FF (NE slice into overflow queue 1). The hold miss lies inside the slice's
+  view, so the top's sign-off does not see it.
+- The bus plan check fails on the slice's feedthroughs: 322 of 464 have
+  less than 95% of their length on M6. The east slices' overflow queues
+  now stand between the banks in the plan, where placement puts them on
+  every run (doc/bus_plan.rst).
 - The bench does not reach the read queue's link step (the `link_step`
   branch of cbuf_read_queue.sv, lines 121, 122, 149 and 150). We argue that
   no traffic can reach it: after a channel's first read through a hop,
@@ -150,7 +175,8 @@ Open points
   feedthroughs in the synthesized netlist, and an early run made with the
   slice's views at hand reports them as untimed endpoints. The top's
   placement ties each at its port (constant_outputs.tcl).
-- Port skew at the top is 83.1 ps against 58.8 at 8 port registers, and 5
-  clock pins reach 87.2 ps slew at TT (top-r6).
+- Port skew at the top is 102.5 ps against 58.8 at 9 port registers, and 5
+  clock pins reach 210 ps slew at TT (top-r8). They share one leaf net of the
+  register tree, which is routed over 208 um for three sinks within 64 um.
 - The cell counts exceed the plan's estimates: 33,641 placed per slice at the
   lowest allowed channel count, and about 47,000 synthesized at the top.
