@@ -132,7 +132,7 @@ Open points
   sign-off command, and `make check-nested-drc` stands in for it. It runs the
   flow deck's M4 rules (M4.W.1 to M4.W.3, M4.W.5, M4.S.1, M4.S.2) on a copy of
   the top GDS with the bars drawn, clipped to the macro's M4 blockage. It
-  gives 0 markers on top-r8, and 20,416 M4.W.3 markers on the GDS as it is,
+  gives 0 markers on top-r8, and 20,416 M4.W.3 markers on top-r8's GDS as it is,
   which is its bad input. M4.S.3 to M4.S.5 are left out of it, since the
   routed top breaks them in thousands of places with or without the bars and
   the sign-off counts them as rules that stock blocks break too.
