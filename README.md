@@ -29,7 +29,10 @@ and one clock net's slew are over. Every miss is in signoff/pending. The
 drc check's M4.W.3 markers come from a limitation of the sign-off command
 (see below). A routed ECO that resizes and buffers is in the flow behind
 `TOP_ROUTED_ECO=1`, but its run (top-r9) left router markers and new slew
-misses (runs/top-r9.rst).
+misses (runs/top-r9.rst). Copies of far clock gates and moves of far flops
+to nearer leaves, tried at the clock tree stage, mended the credit data
+registers' skew but cost 43 ps of setup at global routing, and are not in
+the flow (runs/top-cts-10.rst).
 Figures that rest on the typical-only SRAM models are estimates.
 
 Outline at freeze: die 416 x 208 um, slice 146 x 98 um, routed slice
