@@ -6,8 +6,9 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/mastic_cbuf/base
 TOP_CORES ?= 6
 # Threshold swaps on the routed database, from the generated list, as for the
 # slice. TOP_ROUTED_ECO=1 adds the repairs that route their nets again
-# (eco_route.tcl), which stopped at 214 router markers in top-r9 and are
-# left out of the default flow.
+# (eco_route.tcl). They stopped at 214 router markers in top-r9, and with
+# the untouched cells locked (top-r10) they routed clean but left slack,
+# clocks and slew open, so they are left out of the default flow.
 ifeq ($(TOP_ROUTED_ECO),1)
   TOP_ECO = $(CURDIR)/flow/mastic_cbuf/eco_route.tcl
   TOP_ECO_INPUTS = $(addprefix $(CURDIR)/flow/mastic_cbuf/,eco_swaps.tcl eco.tcl extract.tcl)

@@ -143,10 +143,19 @@ proc gated_tree {iterm} {
   }
   return $cells
 }
+# In top-r9 SL alone gained 7 of the 15 ps that the credit data registers
+# needed. The gate's single ICGx1 also drives 44 fF of wire to the two
+# buffers below it, whose input slew then costs the far buffer 100 ps. A
+# trial on top-r8b's extracted routes put the late registers 31 ps earlier
+# with the gate at ICGx2 and the buffer below it at BUFx12f, all SL.
+set stronger {ICGx1_ASAP7_75t_ ICGx2_ASAP7_75t_ BUFx8_ASAP7_75t_ BUFx12f_ASAP7_75t_}
 foreach gate [dict keys $fast_gates] {
   foreach inst [list $gate {*}[gated_tree [$gate findITerm GCLK]]] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+      if {[dict exists $stronger $stem]} {
+        set stem [dict get $stronger $stem]
+      }
       $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
       puts "ECO: [$inst getName] $master to ${stem}SL"
     }
@@ -263,7 +272,25 @@ foreach round {1 2 3 4} {
 # the routed nets no longer have.
 repair_timing -setup -setup_margin 8 -repair_tns 100 -sequence "vt_swap,sizeup,swap" -verbose
 repair_timing -hold -hold_margin 4 -verbose
+
+# In top-r9 legalisation moved untouched neighbours of the new cells, whose
+# pins then had no access point (DRT-1231) and whose old wires crossed the
+# new ones. Cells that the repairs left alone are locked while new and
+# resized cells are legalised.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "ECO: [llength $locked] cells locked for legalisation"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # REROUTING
