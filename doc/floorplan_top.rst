@@ -369,8 +369,11 @@ ahead of fill (flow/mastic_cbuf/eco_swaps.tcl, written by
 scripts/eco/vt_swaps.tcl from the sign-off's timing). They keep every wire.
 ``make top-final TOP_ROUTED_ECO=1`` runs a fuller ECO in their place
 (flow/mastic_cbuf/eco_route.tcl), which routes the nets that it changes
-again. In top-r9 it ended with 214 router markers, so it is not in the
-default flow (runs/top-r9.rst).
+again. In top-r9 it ended with 214 router markers (runs/top-r9.rst). In
+top-r10, with untouched cells locked, it routed to 0 markers but left
+slack, clocks and slew open (runs/top-r10.rst), and the runs with more
+repairs after it stopped in routing (runs/top-r12.rst). It is not in the
+default flow.
 
 The routed ECO applies the same swaps first. It then times the design on
 the routed wires: a session of its own extracts the routed database with
@@ -386,14 +389,26 @@ wires (1.4 million markers by the second tenth of the first pass).
   north and south ends of the column beside their ports. In top-r8b eight of
   them were about 73 ps late by our own count of the port registers,
   against the 58.8 ps allowed.
-- A driver of a pin over the slew limit is sized up twice at most. Loads
-  still over the limit then get a BUFx4f of their own, placed among them.
+  The gate goes to ICGx2 and a BUFx8 below it to BUFx12f.
+- The driver of a register clock pin over 62 ps of slew (slow corner) is
+  sized up one step, to SL. The sign-off's limit is 60 ps at the typical
+  corner; in top-r10 a clock pin at 73.6 ps there showed 80.2 ps in this
+  timing.
+- The flow's barred cells are barred here too, since the fill stage does
+  not load them.
 - Setup is repaired by sizing and threshold swaps alone, to an 8 ps margin.
   Rebuffering needs the global routes of the nets around the path, and a
   routed net has none.
-- Hold is repaired to a 4 ps margin.
+- Hold is repaired to a 7 ps margin.
+- Then a driver of a pin over the slew limit is sized up twice at most.
+  Loads still over the limit then get a BUFx4f of their own, placed among
+  them.
 
-Detailed placement legalizes the new and resized cells. Every net of a
+Detailed placement legalizes the new and resized cells, with every cell
+that the repairs left alone locked, and a free site on either side of each
+new or resized cell. ``TOP_ECO_PASSES=2`` repeats the repairs and the
+routing once more, on an extraction of the ECO's own routes made in a
+session of its own. Every net of a
 moved, resized or new cell, and every net whose pins changed, loses its
 wires, and incremental global and detailed routing route them again. The
 rest keep their wires. The router can stop on a pin of an untouched cell

@@ -9,6 +9,9 @@ TOP_CORES ?= 6
 # (eco_route.tcl). They stopped at 214 router markers in top-r9, and with
 # the untouched cells locked (top-r10) they routed clean but left slack,
 # clocks and slew open, so they are left out of the default flow.
+# TOP_ECO_PASSES=2 repairs a second time on an extraction of the ECO's own
+# routes; no run has reached that pass (top-r12).
+TOP_ECO_PASSES ?= 1
 ifeq ($(TOP_ROUTED_ECO),1)
   TOP_ECO = $(CURDIR)/flow/mastic_cbuf/eco_route.tcl
   TOP_ECO_INPUTS = $(addprefix $(CURDIR)/flow/mastic_cbuf/,eco_swaps.tcl eco.tcl extract.tcl)
@@ -20,7 +23,7 @@ endif
 # adding it redid the top from detailed routing only.
 TOP_DETAIL_ROUTE = $(CURDIR)/flow/mastic_cbuf/pre_detail_route.tcl
 TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-  PRE_DETAIL_ROUTE_TCL=$(TOP_DETAIL_ROUTE) PRE_FILLCELL_TCL=$(TOP_ECO) PRE_FILLCELL_INPUTS="$(TOP_ECO_INPUTS)"
+  PRE_DETAIL_ROUTE_TCL=$(TOP_DETAIL_ROUTE) PRE_FILLCELL_TCL=$(TOP_ECO) PRE_FILLCELL_INPUTS="$(TOP_ECO_INPUTS)" TOP_ECO_PASSES=$(TOP_ECO_PASSES)
 TOP_SYNTH_V = $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
 
