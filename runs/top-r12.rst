@@ -51,3 +51,30 @@ be legalised against one and take its pin access. With few new cells
 (top-r10) that did not happen; with many it happened every pass. The next
 run (top-r13) keeps top-r12's changes, repairs hold to 7 ps, runs one pass,
 and legalises new and resized cells with a free site on either side.
+
+top-r13
+-------
+
+top-r12's ECO, in one pass, with hold repaired to 7 ps and every new or
+resized cell legalised with a free site on either side (the committed
+flow/mastic_cbuf/eco_route.tcl with ``TOP_ECO_PASSES=1``; 6 threads, from
+the rebuild's detailed routes)::
+
+  ECO: 59251 cells locked, 624 legalised with a site either side
+  ECO: 1276 nets touched, 8 of them had wires
+  Number of violations = 3843, 406
+  [ERROR DRT-1231] Pin u_spill.u_read_data.entries\[664\]$_DFFE_PP_/D does not have access point
+  [ERROR DRT-1231] Pin u_pool.u_refill_queue.entry\[322\]$_DFF_P_/D does not have access point
+  Number of violations = 4182, 730            (after the first restart)
+  [ERROR DRT-1231] Pin u_spill.u_read_data.entries\[664\]$_DFFE_PP_/D does not have access point
+  Number of violations = 4535, 1047, 936, 682, ... 634   (after the second)
+
+The padding did not stop the access point losses: two of the pins
+(``entries[664]/D``, ``entry[322]/D``) had stopped top-r12 too. After the
+second restart the router held at 634 markers for 20 passes (shorts and
+end-of-line keep-outs on M2 and M3 for the most part) and was stopped at its
+36th pass, 100 minutes into the stage. The ECO's timing before routing was
+not read for this record.
+
+Neither run was carried to fill or sign-off, to leave time for these records.
+The default flow keeps top-r8b.

@@ -28,11 +28,16 @@ Routing, IR drop, LVS and the function checks pass. It misses setup by
 and one clock net's slew are over. Every miss is in signoff/pending. The
 drc check's M4.W.3 markers come from a limitation of the sign-off command
 (see below). A routed ECO that resizes and buffers is in the flow behind
-`TOP_ROUTED_ECO=1`, but its run (top-r9) left router markers and new slew
-misses (runs/top-r9.rst). Copies of far clock gates and moves of far flops
-to nearer leaves, tried at the clock tree stage, mended the credit data
-registers' skew but cost 43 ps of setup at global routing, and are not in
-the flow (runs/top-cts-10.rst).
+`TOP_ROUTED_ECO=1`. With the untouched cells locked for legalisation
+(top-r10) it routes with no marker and takes setup to -24.4 ps, hold to
+-8.9 ps and port skew to 64.5 ps, but one of its hold buffers leaves a new
+slew and capacitance miss, so it is not the default (runs/top-r10.rst). Its
+later runs, with more repairs, stopped in detailed routing on pins left
+without access points (runs/top-r12.rst). Copies of far clock gates and
+moves of far flops to nearer leaves, tried at the clock tree stage, mended
+the credit data registers' skew but cost 43 ps of setup at global routing,
+and are not in the flow (runs/top-cts-10.rst); a clock layer range and a
+tighter tree did not help either (runs/top-cts-11.rst).
 Figures that rest on the typical-only SRAM models are estimates.
 
 Outline at freeze: die 416 x 208 um, slice 146 x 98 um, routed slice
@@ -130,9 +135,20 @@ Open points
   brought hold to -7.8 ps, but the rerouted nets came out longer than its
   estimates: 14 other pins went over the slew limit, one over capacitance,
   setup stayed at -32.0 ps, and detailed routing ended at 214 markers after
-  a restart on a pin without access (DRT-1231). It is left out of the
-  default flow. A second pass on its routed result, and a restart from the
-  database saved before routing, were not tried.
+  a restart on a pin without access (DRT-1231). With the cells that the
+  repairs leave alone locked for legalisation (top-r10, runs/top-r10.rst)
+  it touched 368 nets and routed to 0 markers in 34 minutes, and sign-off's
+  timing checks gave setup -24.4 ps, hold -8.9 ps at FF, port skew 64.5 ps,
+  3 clock pins at 73.6 ps, and 4 slew pins and 1 capacitance pin, all on one
+  new hold buffer of a barred cell driving 36 um across a pool bank. The ECO
+  now bars those cells, mends slew after hold, sizes up the drivers of slow
+  clock pins and can run a second pass on an extraction of its own routes
+  (`TOP_ECO_PASSES=2`). With hold repaired to 10 ps (top-r12) and 7 ps
+  (top-r13) it touched 2,951 and 1,276 nets, and detailed routing stopped
+  again and again on pins of locked cells with no access point (DRT-1231),
+  with a free site beside each new cell too. top-r12 was stopped in its
+  third start, and top-r13 held at 634 markers after two restarts
+  (runs/top-r12.rst). It is left out of the default flow.
 - Detailed routing of top-r7, top-r8 and its rebuild stopped at two M2
   spacing markers at a pool bank's pin edge. The flow blocks that M3 track
   before detailed routing, and top-r8b passes the sign-off's routing check
@@ -191,11 +207,18 @@ Open points
   slice's views at hand reports them as untimed endpoints. The top's
   placement ties each at its port (constant_outputs.tcl).
 - Port skew at the top is 103.2 ps against 58.8 at 9 port registers, and 5
-  clock pins reach 210 ps slew at TT (top-r8b). The worst register shares
-  one leaf net of the register tree with another 56 um away, routed over
-  208 um around the east pool bank. The other 8 are the north credit data
-  registers, 78 um from their clock gate. The routed ECO moved the far
-  register to a nearer leaf, which cleared it, and moved the credit data
-  gate to SL, which left those registers 65.7 ps late (top-r9).
+  clock pins are over 60 ps slew at TT, up to 210 ps (top-r8b). The worst
+  register shares one leaf net of the register tree with another 56 um away,
+  routed over 208 um around the east pool bank. The other 8 are the north
+  credit data registers, 78 um from their clock gate. The routed ECO moved
+  the far register to a nearer leaf, which cleared it, and moved the credit
+  data gate to SL and then ICGx2, which left those registers 64.5 ps late
+  (top-r10). The other three slow clock pins (up to 73.6 ps) hang on branch
+  buffers. The clock port drives its 30 fF net through the SDC's BUFx2
+  driving cell, and the sign-off credits none of that pin's early and late
+  spread (51 ps on the worst setup path of top-r10) as common path. A root
+  buffer at the port ahead of the tree was not tried; a strong driving cell
+  alone, tried in a timing session, made setup worse, since the tree is
+  balanced around the slow port.
 - The cell counts exceed the plan's estimates: 33,641 placed per slice at the
   lowest allowed channel count, and about 47,000 synthesized at the top.
