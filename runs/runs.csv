@@ -53,6 +53,6 @@ top-cts-10,2026-12-24,rebuild placement with gate copies before the tree and far
 top-r8b rebuild 2,2026-12-24,9e6119c from a clean checkout on a new machine (6 threads; runs/rebuild-2.rst),mastic_cbuf,GDS and whole sign-off (SIGNOFF OPEN: drc; slack; clocks; electrical),-30.0 (sign-off SS),not read,-13.9 (sign-off FF),0,0 (router); 448 drc markers,not read,not read,not written
 top-grt-11,2026-12-24,rebuild's tree with set_routing_layers -clock M4-M7 before global routing (6 threads; runs/top-cts-11.rst),mastic_cbuf,global routing (guides identical to the rebuild's; no effect),6.1 (flow at global routing),0.0,5.6 (flow at global routing),not read,not run,not read,not read,not written
 top-cts-11,2026-12-24,rebuild's placement with CTS_BUF_DISTANCE 40 and CTS_CLUSTER_DIAMETER 30 (6 threads; runs/top-cts-11.rst),mastic_cbuf,global routing (not routed; not taken),-43.3 (flow at global routing),-51.1,5.2 (flow at global routing FF),not read,not run,not read,not read,not written
-top-r10,2026-12-24,routed ECO with the untouched cells locked for legalisation on the rebuild's routes (TOP_ROUTED_ECO=1; 6 threads; runs/top-r10.rst),mastic_cbuf,GDS; sign-off of timing only (slack; clocks; electrical open),-24.4 (sign-off SS),-39.5 (sign-off SS),-8.9 (sign-off FF),0,0 (router),not read,not read,not written
+top-r10,2026-12-24,routed ECO with the untouched cells locked for legalisation on the rebuild's routes (TOP_ROUTED_ECO=1; 6 threads; runs/top-r10.rst),mastic_cbuf,GDS; sign-off of timing and routing (routing passes; slack; clocks; electrical open),-24.4 (sign-off SS),-39.5 (sign-off SS),-8.9 (sign-off FF),0,0 (router),not read,not read,not written
 top-r12,2026-12-24,top-r10's ECO with barred cells; slew after hold; hold to 10 ps; slow clock pin drivers sized up; two passes (6 threads; runs/top-r12.rst),mastic_cbuf,detailed routing in the ECO (stopped after three DRT-1231 stops),-3.0 (ECO's own timing before routing),not read,-5.4 (ECO's own timing before routing),not read,not finished,not read,not read,not written
 top-r13,2026-12-24,a8cc0b2's routed ECO in one pass (hold to 7 ps; a site either side of new cells; 6 threads; runs/top-r12.rst),mastic_cbuf,detailed routing in the ECO (stopped at 634 markers after two DRT-1231 restarts),not read,not read,not read,not read,634 (router; stopped),not read,not read,not written

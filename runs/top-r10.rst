@@ -46,8 +46,9 @@ Sign-off
 
 ``signoff run signoff/mastic_cbuf.toml --only
 slack,clocks,electrical,parasitics -j 3`` in that worktree, so on
-top-r10's folder. The routing check was left out, to keep the run's memory
-beside the next ECO run.
+top-r10's folder. The routing check was left out then, to keep the run's
+memory beside the next ECO run. It ran later on its own (``--only routing
+-j 4``) and passed, 6 of 6 items, with 881,100 um of wire.
 
 .. list-table::
    :header-rows: 1
