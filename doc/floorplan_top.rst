@@ -371,48 +371,71 @@ scripts/eco/vt_swaps.tcl from the sign-off's timing). They keep every wire.
 (flow/mastic_cbuf/eco_route.tcl), which routes the nets that it changes
 again. In top-r9 it ended with 214 router markers (runs/top-r9.rst). In
 top-r10, with untouched cells locked, it routed to 0 markers but left
-slack, clocks and slew open (runs/top-r10.rst), and the runs with more
-repairs after it stopped in routing (runs/top-r12.rst). It is not in the
-default flow.
+slack, clocks and slew open (runs/top-r10.rst). The runs with more
+repairs in one pass after it stopped in routing (runs/top-r12.rst).
 
-The routed ECO applies the same swaps first. It then times the design on
-the routed wires: a session of its own extracts the routed database with
-the sign-off's rules and via resistances, and the ECO reads that SPEF. We extract apart because detailed routing in a
-session that had run the extractor routed every net again over its old
-wires (1.4 million markers by the second tenth of the first pass).
+First pass
+~~~~~~~~~~
+
+The first pass is top-r10's. It applies the same swaps first. It then
+times the design on the routed wires: a session of its own extracts the
+routed database with the sign-off's rules and via resistances, and the ECO
+reads that SPEF. We extract apart because detailed routing in a session
+that had run the extractor routed every net again over its old wires (1.4
+million markers by the second tenth of the first pass).
 
 - A register more than 25 um from its leaf buffer moves to the nearest leaf
   of the ungated register tree, if that leaf is less than half as far.
 - A port register clocked more than 45 ps after the mean of the port
   registers, below a clock gate, has that gate and the buffers under it
-  moved to SL. The credit data registers sit 78 um from their gate, at the
-  north and south ends of the column beside their ports. In top-r8b eight of
-  them were about 73 ps late by our own count of the port registers,
-  against the 58.8 ps allowed.
-  The gate goes to ICGx2 and a BUFx8 below it to BUFx12f.
-- The driver of a register clock pin over 62 ps of slew (slow corner) is
-  sized up one step, to SL. The sign-off's limit is 60 ps at the typical
-  corner; in top-r10 a clock pin at 73.6 ps there showed 80.2 ps in this
-  timing.
-- The flow's barred cells are barred here too, since the fill stage does
-  not load them.
+  moved to SL, and the gate goes from ICGx1 to ICGx2. The credit data
+  registers sit 78 um from their gate, at the north and south ends of the
+  column beside their ports. In top-r8b eight of them were about 73 ps late
+  by our own count of the port registers, against the 58.8 ps allowed.
+- A driver of a pin over the slew limit is sized up twice at most. Loads
+  still over the limit then get a BUFx4f of their own, placed among them.
 - Setup is repaired by sizing and threshold swaps alone, to an 8 ps margin.
   Rebuffering needs the global routes of the nets around the path, and a
   routed net has none.
-- Hold is repaired to a 7 ps margin.
-- Then a driver of a pin over the slew limit is sized up twice at most.
-  Loads still over the limit then get a BUFx4f of their own, placed among
-  them.
+- Hold is repaired to a 4 ps margin.
 
 Detailed placement legalizes the new and resized cells, with every cell
-that the repairs left alone locked, and a free site on either side of each
-new or resized cell. ``TOP_ECO_PASSES=2`` repeats the repairs and the
-routing once more, on an extraction of the ECO's own routes made in a
-session of its own. Every net of a
-moved, resized or new cell, and every net whose pins changed, loses its
-wires, and incremental global and detailed routing route them again. The
-rest keep their wires. The router can stop on a pin of an untouched cell
-that has lost its access point (DRT-1231). The nets of that cell then lose
-their wires too, and routing starts again. In top-r9 it stopped on one scan
-input twice, and the restart left 214 markers that 60 more passes did not
-clear.
+that the repairs left alone locked. Every net of a moved, resized or new
+cell, and every net whose pins changed, loses its wires, and incremental
+global and detailed routing route them again. The rest keep their wires.
+The router can stop on a pin of an untouched cell that has lost its access
+point (DRT-1231). The nets of that cell then lose their wires too, and
+routing starts again. In top-r9 it stopped on one scan input twice, and
+the restart left 214 markers that 60 more passes did not clear.
+
+Second pass
+~~~~~~~~~~~
+
+``TOP_ECO_PASSES=2`` adds a second pass (flow/mastic_cbuf/eco_pass2.tcl)
+on an extraction of the first pass's routes, made in a session of its own.
+With ``TOP_ECO_FIRST_PASS=2`` it starts there, on a routed database that
+has had the first pass.
+
+- The flow's barred cells are barred, since the fill stage does not load
+  them.
+- The flow's own hold margins are dropped for the sign-off's: the 24 ps of
+  extra hold uncertainty from ``clk_axil`` to ``clk`` and the memory read
+  inputs 20 ps early, both set for estimated clock trees.
+- Clock cells change by threshold swaps only, which keep their footprints
+  and wires. The driver of a register clock pin over 62 ps of slew (slow
+  corner) goes to SL, and so do the buffers below a late port register's
+  gate and the leaf buffer that clocks that gate. In top-r14 the clock nets
+  whose cells were resized or added came out much longer once routed
+  again, without the tree's non-default rule (runs/top-r14.rst).
+- Setup is repaired by sizing to a 10 ps margin.
+- Hold is repaired to 4 ps, with the slices' early output delays derated by
+  a further 3% while it is repaired: in top-r10 the slice outputs into
+  overflow queue 1 read 6.5 ps better in the flow's timing than at the
+  sign-off's fast corner.
+- Slew is mended after setup and hold. A barred driver of a slew miss (one
+  of the first pass's HB4xp67 hold buffers in top-r10) first becomes its
+  unbarred twin, BUFx2. The first pass's other barred cells stay, since
+  the sign-off bars no cell.
+
+Legalisation and routing are as in the first pass. A threshold swap does
+not count as a change of footprint, so its nets keep their wires.

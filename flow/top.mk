@@ -9,12 +9,15 @@ TOP_CORES ?= 6
 # (eco_route.tcl). They stopped at 214 router markers in top-r9, and with
 # the untouched cells locked (top-r10) they routed clean but left slack,
 # clocks and slew open, so they are left out of the default flow.
-# TOP_ECO_PASSES=2 repairs a second time on an extraction of the ECO's own
-# routes; no run has reached that pass (top-r12).
+# TOP_ECO_PASSES=2 repairs a second time on an extraction of the first
+# pass's routes (eco_pass2.tcl, top-r14). TOP_ECO_FIRST_PASS=2 starts at that
+# pass, for a routed database that has had the first.
 TOP_ECO_PASSES ?= 1
+TOP_ECO_FIRST_PASS ?= 1
+export TOP_ECO_PASSES TOP_ECO_FIRST_PASS
 ifeq ($(TOP_ROUTED_ECO),1)
   TOP_ECO = $(CURDIR)/flow/mastic_cbuf/eco_route.tcl
-  TOP_ECO_INPUTS = $(addprefix $(CURDIR)/flow/mastic_cbuf/,eco_swaps.tcl eco.tcl extract.tcl)
+  TOP_ECO_INPUTS = $(addprefix $(CURDIR)/flow/mastic_cbuf/,eco_swaps.tcl eco.tcl extract.tcl eco_pass2.tcl)
 else
   TOP_ECO = $(CURDIR)/flow/mastic_cbuf/eco_swaps.tcl
   TOP_ECO_INPUTS = $(CURDIR)/flow/mastic_cbuf/eco.tcl
