@@ -439,3 +439,28 @@ has had the first pass.
 
 Legalisation and routing are as in the first pass. A threshold swap does
 not count as a change of footprint, so its nets keep their wires.
+
+Threshold swaps and mending
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the second pass the stage applies flow/mastic_cbuf/eco_swaps_2.tcl,
+threshold swaps that scripts/eco/vt_swaps.tcl chose from the sign-off's
+timing of the second pass's routes (top-r15). They keep every wire. With
+``TOP_ECO_FIRST_PASS=3`` a routed database that has had both passes starts
+there.
+
+``TOP_ECO_MEND=1`` adds a mending step (flow/mastic_cbuf/eco_mend.tcl). It
+reads the timing of the extracted routes in a session of its own
+(eco_mend_timing.tcl), with the sign-off's hold constraints, and then:
+
+- gives a slice output net over the slew limit a BUFx4f beside the slice's
+  pin;
+- gives a register fed straight from a slice output and under 4 ps of hold,
+  with the slices' early delays derated by a further 3%, a BUFx2 R beside
+  its D pin;
+- moves the core cells beside each router marker of the second pass that
+  names a macro 1 um further from it.
+
+The step then legalises the new and moved cells, with every other cell
+locked, and routes their nets again. Its one run is recorded in
+runs/top-r15.rst. It is off by default.

@@ -4,20 +4,26 @@ TOP_CONFIG = $(CURDIR)/flow/mastic_cbuf/config.mk
 TOP_WORK = $(FLOW_BUILD)/mastic_cbuf
 TOP_RESULTS = $(TOP_WORK)/results/asap7/mastic_cbuf/base
 TOP_CORES ?= 6
-# Threshold swaps on the routed database, from the generated list, as for the
-# slice. TOP_ROUTED_ECO=1 adds the repairs that route their nets again
-# (eco_route.tcl). They stopped at 214 router markers in top-r9, and with
-# the untouched cells locked (top-r10) they routed clean but left slack,
-# clocks and slew open, so they are left out of the default flow.
-# TOP_ECO_PASSES=2 repairs a second time on an extraction of the first
-# pass's routes (eco_pass2.tcl, top-r14). TOP_ECO_FIRST_PASS=2 starts at that
-# pass, for a routed database that has had the first.
-TOP_ECO_PASSES ?= 1
+# THE ROUTED ECO
+# Ahead of fill the routed top is repaired by the routed ECO
+# (eco_route.tcl; doc/floorplan_top.rst, section Routed ECO), which routes
+# the nets that it changes again, in two passes (TOP_ECO_PASSES=2): the first
+# as in top-r10, the second on an extraction of the first pass's routes
+# (eco_pass2.tcl), then threshold swaps chosen from the sign-off's timing of
+# that pass (eco_swaps_2.tcl). This gave top-r15 (runs/top-r15.rst).
+# TOP_ROUTED_ECO=0 runs only the threshold swaps of top-r8b (eco_swaps.tcl),
+# which keep every wire. TOP_ECO_FIRST_PASS=2 or 3 starts at the second pass
+# or at its swaps, for a routed database that has had the passes before.
+# TOP_ECO_MEND=1 adds a mending step after the swaps (eco_mend.tcl), which
+# has not finished a run (runs/top-r15.rst), so it is off.
+TOP_ROUTED_ECO ?= 1
+TOP_ECO_PASSES ?= 2
 TOP_ECO_FIRST_PASS ?= 1
-export TOP_ECO_PASSES TOP_ECO_FIRST_PASS
+TOP_ECO_MEND ?= 0
+export TOP_ECO_PASSES TOP_ECO_FIRST_PASS TOP_ECO_MEND
 ifeq ($(TOP_ROUTED_ECO),1)
   TOP_ECO = $(CURDIR)/flow/mastic_cbuf/eco_route.tcl
-  TOP_ECO_INPUTS = $(addprefix $(CURDIR)/flow/mastic_cbuf/,eco_swaps.tcl eco.tcl extract.tcl eco_pass2.tcl)
+  TOP_ECO_INPUTS = $(addprefix $(CURDIR)/flow/mastic_cbuf/,eco_swaps.tcl eco.tcl extract.tcl eco_pass2.tcl eco_swaps_2.tcl eco_mend.tcl eco_mend_timing.tcl hold_constraints.tcl)
 else
   TOP_ECO = $(CURDIR)/flow/mastic_cbuf/eco_swaps.tcl
   TOP_ECO_INPUTS = $(CURDIR)/flow/mastic_cbuf/eco.tcl

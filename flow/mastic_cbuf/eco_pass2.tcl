@@ -73,16 +73,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # difference between estimated and routed clock trees. On extracted routes
 # they are dropped: in top-r10 the first pass stopped its hold repair on
 # those paths (RSZ-0064) after one buffer, with slice outputs still short.
-set_clock_uncertainty -hold 8 -from [get_clocks clk_axil] -to [get_clocks clk]
-set grt_sdc [open $::env(RESULTS_DIR)/5_1_grt.sdc]
-set text [read $grt_sdc]
-close $grt_sdc
-foreach line [split $text \n] {
-  if {[regexp {^set_input_delay -20\.0+ (-clock \[get_clocks \{clk\}\]) -min -add_delay (-reference_pin \[get_pins \{[^\}]+\}\]) \[get_ports \{(mem_r[a-z]+\[[0-9]+\])\}\]} $line -> clock_words ref_words port]} {
-    set_input_delay 0 -clock [get_clocks clk] -min \
-      -reference_pin [get_pins [lindex [regexp -inline {\{([^\}]+)\}} $ref_words] 1]] [get_ports $port]
-  }
-}
+source [file join [file dirname [info script]] hold_constraints.tcl]
 puts "ECO 2: setup [eco2_slack_ps max] ps, hold [eco2_slack_ps min] ps under the sign-off's hold constraints"
 report_checks -path_delay min -group_path_count 6 -format end
 report_checks -path_delay max -group_path_count 6 -format end

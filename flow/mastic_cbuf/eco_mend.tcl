@@ -1,0 +1,199 @@
+# MENDING AFTER THE SECOND PASS
+# Sourced by eco_route.tcl after the second pass and its threshold swaps.
+# Three things that the second pass's routes can leave, each seen in
+# top-r15 (runs/top-r15.rst), are mended here, and their nets are routed
+# again:
+#
+# * A net driven by a slice output whose pins are over the slew limit on the
+#   extracted routes gets a BUFx4f next to the slice's pin, driving all its
+#   loads. A slice output cannot be sized. In top-r15 a hold buffer that the
+#   second pass added to the NE slice's ovf_data[152] brought that net, which
+#   crosses a pool bank, to 478 ps at SS.
+# * A register fed straight from a slice output and short of hold gets a
+#   hold buffer beside its D pin.
+# * Each marker of the second pass's router report (5_3_eco_drc_2.rpt) that
+#   names a macro and a net has that net's core cells within 2 um of the
+#   marker moved 1 um further from the macro. In top-r15 two M2 spacing
+#   markers were left between a pool bank and the input of a new hold
+#   buffer 0.65 um from the bank's edge.
+#
+# New and moved cells are legalised with every other cell locked.
+set block [ord::get_db_block]
+
+# TIMING
+# Read in a session of its own (eco_mend_timing.tcl) on the written database
+# and its extraction, before any edit.
+set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/5_3_eco_pass2.odb
+set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/5_3_eco_pass2.spef
+set ::env(MEND_OUT) $::env(RESULTS_DIR)/5_3_eco_mend.tcl
+write_db $::env(EXTRACT_ODB)
+exec $::env(OPENROAD_EXE) -no_init -exit -threads 1 [file join [file dirname [info script]] extract.tcl] \
+  >& $::env(LOG_DIR)/5_3_extract_3.log
+exec $::env(OPENROAD_EXE) -no_init -exit -threads 1 [file join [file dirname [info script]] eco_mend_timing.tcl] \
+  >& $::env(LOG_DIR)/5_3_mend_timing.log
+source $::env(MEND_OUT)
+puts "ECO mend: [dict size $mend_slew_nets] slice output nets over the slew limit,\
+  [dict size $mend_hold] registers short of hold"
+
+# EDITS
+# The timing above is read before any edit.
+global_route -start_incremental
+# A cell's state: its place and its master without the threshold, which a
+# threshold swap keeps.
+proc eco_mend_state {inst} {
+  regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {} footprint
+  list {*}[$inst getLocation] [$inst getOrient] $footprint
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [eco_mend_state $inst]
+}
+set touched {}
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set count 0
+set slew_nets {}
+foreach name [dict keys $mend_slew_nets] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  dict set slew_nets $name [list $net $driver]
+  incr count
+  set buffer [odb::dbInst_create $block $buffer_master eco_mend_slew_$count]
+  set output [odb::dbNet_create $block eco_mend_slew_${count}_net]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  # Beside the pin, outside the slice
+  lassign [$driver getAvgXY] found px py
+  set box [[$driver getInst] getBBox]
+  if {$px - [$box xMin] < [$box xMax] - $px} {
+    set px [expr {[$box xMin] - 2000}]
+  } else {
+    set px [expr {[$box xMax] + 1000}]
+  }
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  dict set touched [$net getName] $net
+  dict set touched [$output getName] $output
+  puts "ECO mend: eco_mend_slew_$count drives the loads of $name"
+}
+
+set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set count 0
+dict for {name slack} $mend_hold {
+  set register [$block findInst $name]
+  set d_pin [$register findITerm D]
+  set net [$d_pin getNet]
+  incr count
+  set buffer [odb::dbInst_create $block $hold_master eco_mend_hold_$count]
+  set output [odb::dbNet_create $block eco_mend_hold_${count}_net]
+  $d_pin disconnect
+  $d_pin connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  lassign [$d_pin getAvgXY] found px py
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  dict set touched [$net getName] $net
+  dict set touched [$output getName] $output
+  puts "ECO mend: eco_mend_hold_$count ahead of $name ($slack ps here)"
+}
+
+# MARKERS AT MACRO EDGES
+set report_path $::env(REPORTS_DIR)/5_3_eco_drc_2.rpt
+set moves {}
+if {[file exists $report_path]} {
+  set report [open $report_path]
+  set text [read $report]
+  close $report
+  set srcs ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> srcs]} continue
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} continue
+    set macro ""
+    set net ""
+    # Names keep the database's escapes, so the sources are split on blanks
+    # and not read as a Tcl list.
+    foreach source [regexp -all -inline {\S+} $srcs] {
+      set name [string range $source [expr {[string first : $source] + 1}] end]
+      if {[string match inst:* $source]} {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+          set macro $inst
+        }
+      } elseif {[string match net:* $source]} {
+        set net [$block findNet $name]
+      }
+    }
+    if {$macro eq "" || $net eq "" || $net eq "NULL"} continue
+    set mx [expr {int(($x1 + $x2) / 2 * 1000)}]
+    set my [expr {int(($y1 + $y2) / 2 * 1000)}]
+    set box [$macro getBBox]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] ix iy
+      if {abs($ix - $mx) > 2000 && abs($ix + [[$inst getMaster] getWidth] - $mx) > 2000} continue
+      if {abs($iy - $my) > 2000} continue
+      if {$ix >= [$box xMax]} {
+        set dx 1000
+      } elseif {$ix + [[$inst getMaster] getWidth] <= [$box xMin]} {
+        set dx -1000
+      } else {
+        continue
+      }
+      dict set moves [$inst getName] [list $inst $dx]
+    }
+  }
+}
+puts "ECO mend: [dict size $moves] cells beside macro markers"
+dict for {name move} $moves {
+  lassign $move inst dx
+  lassign [$inst getLocation] ix iy
+  $inst setLocation [expr {$ix + $dx}] $iy
+  puts "ECO mend: $name moves [expr {$dx / 1000.0}] um"
+}
+
+if {[dict size $moves] || [dict size $slew_nets] || [dict size $mend_hold]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] && ![dict exists $moves $name]
+        && [dict get $cells_before $name] eq [eco_mend_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [eco_mend_state $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO mend: [dict size $touched] nets routed again"
+  global_route -end_incremental -allow_congestion -verbose
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc_3.rpt -droute_end_iter 64 -verbose 1
+  if {![design_is_routed]} {
+    error "ECO mend: nets left unrouted"
+  }
+} else {
+  global_route -end_incremental
+}

@@ -12,32 +12,30 @@ clock sets quotas, tenants and the DRAM rings. The target is ASAP7 at 850 MHz
 in the SS corner, with the slice hardened once (`cbuf_slice`) and placed four
 times in the top level (`mastic_cbuf`).
 
-![Routed top level (top-r8b with its ECO), with the four slices as blocks](runs/top-r8b-final.png)
+![Routed top level (top-r15), with the four slices as blocks](runs/top-r15-final.png)
 
 **Status: the slice is signed off, the top is not.** RTL freeze is declared
 at commit 902ac61, with the outline below (runs/rtl-freeze.rst). The slice
 on the frozen RTL (slice-r8, with the threshold-swap ECO of slice-r8-eco)
 passes the whole sign-off (SIGNOFF PASS, runs/slice-r8-eco.rst), rerun on
 its views with the supply pieces, and again at f9c4d30 with the current
-bench. The top on the frozen RTL is top-r8b: top-r8 rebuilt from a clean
-checkout (runs/rebuild-1.rst) and routed again with the M3 blockage at the
-pool banks' pin edges (runs/top-r8b.rst), with the same threshold-swap ECO.
-Its whole sign-off at 92b7601 is SIGNOFF OPEN with 25 checks passing.
-Routing, IR drop, LVS and the function checks pass. It misses setup by
-30.0 ps and hold by 13.9 ps, 7 pins are over the slew limit, and port skew
-and one clock net's slew are over. Every miss is in signoff/pending. The
-drc check's M4.W.3 markers come from a limitation of the sign-off command
-(see below). A routed ECO that resizes and buffers is in the flow behind
-`TOP_ROUTED_ECO=1`. With the untouched cells locked for legalisation
-(top-r10) it routes with no marker and takes setup to -24.4 ps, hold to
--8.9 ps and port skew to 64.5 ps, but one of its hold buffers leaves a new
-slew and capacitance miss, so it is not the default (runs/top-r10.rst). Its
-later runs, with more repairs, stopped in detailed routing on pins left
-without access points (runs/top-r12.rst). Copies of far clock gates and
-moves of far flops to nearer leaves, tried at the clock tree stage, mended
-the credit data registers' skew but cost 43 ps of setup at global routing,
-and are not in the flow (runs/top-cts-10.rst); a clock layer range and a
-tighter tree did not help either (runs/top-cts-11.rst).
+bench. The top on the frozen RTL is top-r15 (runs/top-r15.rst): top-r8b's
+detailed routes (runs/top-r8b.rst) repaired by the routed ECO in two passes
+and then threshold swaps chosen from the sign-off's timing of the second
+pass. Its whole sign-off is in runs/top-r15.rst. Setup misses by 6.1 ps on
+3 endpoints and hold by 5.7 ps on 3, against 30.0 ps on 5 and 13.9 ps on 88
+for top-r8b; port skew now passes. Two clock pins are over the slew limit
+at 73.8 ps, two data pins at 478 ps, and the second pass's routing left two
+M2 spacing markers at a pool bank's edge. Every miss is in signoff/pending.
+The drc check's M4.W.3 markers come from a limitation of the sign-off
+command (see below). A mending step for the hold, slew and routing misses
+is in the flow behind `TOP_ECO_MEND=1`, but its run has not finished. Root
+buffers at the clock ports and larger clock buffers, tried as part of the
+second pass, broke hold when their nets were routed again (runs/top-r14.rst).
+Copies of far clock gates and moves of far flops to nearer leaves, tried at
+the clock tree stage, cost 43 ps of setup at global routing
+(runs/top-cts-10.rst). A clock layer range and a tighter tree did not help
+either (runs/top-cts-11.rst).
 Figures that rest on the typical-only SRAM models are estimates.
 
 Outline at freeze: die 416 x 208 um, slice 146 x 98 um, routed slice
@@ -96,7 +94,7 @@ Other targets:
 | target | what |
 |---|---|
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-abstract` | slice flow stages, with the ECO's threshold swaps (flow/cbuf_slice/eco.tcl) before fill, and its views (8 threads) |
-| `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-abstract` | top flow stages, with the ECO's threshold swaps (flow/mastic_cbuf/eco_swaps.tcl, written by scripts/eco/vt_swaps.tcl) before fill, and its views (6 threads); `TOP_ROUTED_ECO=1` runs the routed ECO (flow/mastic_cbuf/eco_route.tcl) in place of the swaps |
+| `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-abstract` | top flow stages, with the routed ECO in two passes and its threshold swaps before fill (flow/mastic_cbuf/eco_route.tcl), and its views (6 threads); `TOP_ROUTED_ECO=0` runs top-r8b's threshold swaps alone (flow/mastic_cbuf/eco_swaps.tcl) |
 | `make signoff` | both levels from their sources to GDS, `signoff run` at each level, then the own checks |
 | `make views` | hand-off views of both levels in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make top-power-sources` | the top's feed points for the `[power]` table of its sign-off configuration |
@@ -125,34 +123,37 @@ Documents
 Open points
 -----------
 
-- The top misses setup by 30.0 ps at SS and hold by 13.9 ps at FF after
-  its threshold ECO (top-r8b), and 7 pins are over the slew limit. The
-  hold paths already consist of R cells and hold buffers, and threshold
-  swaps, which keep every wire, are used up. Two tries at the clock tree did
-  not help (runs/top-cts-9.rst). The routed ECO behind `TOP_ROUTED_ECO=1`
-  (runs/top-r9.rst) sizes and buffers with the sign-off's extraction and
-  routes the changed nets again. On top-r9 it mended the 7 slew pins and
-  brought hold to -7.8 ps, but the rerouted nets came out longer than its
-  estimates: 14 other pins went over the slew limit, one over capacitance,
-  setup stayed at -32.0 ps, and detailed routing ended at 214 markers after
-  a restart on a pin without access (DRT-1231). With the cells that the
-  repairs leave alone locked for legalisation (top-r10, runs/top-r10.rst)
-  it touched 368 nets and routed to 0 markers in 34 minutes, and sign-off's
-  timing checks gave setup -24.4 ps, hold -8.9 ps at FF, port skew 64.5 ps,
-  3 clock pins at 73.6 ps, and 4 slew pins and 1 capacitance pin, all on one
-  new hold buffer of a barred cell driving 36 um across a pool bank. The ECO
-  now bars those cells, mends slew after hold, sizes up the drivers of slow
-  clock pins and can run a second pass on an extraction of its own routes
-  (`TOP_ECO_PASSES=2`). With hold repaired to 10 ps (top-r12) and 7 ps
-  (top-r13) it touched 2,951 and 1,276 nets, and detailed routing stopped
-  again and again on pins of locked cells with no access point (DRT-1231),
-  with a free site beside each new cell too. top-r12 was stopped in its
-  third start, and top-r13 held at 634 markers after two restarts
-  (runs/top-r12.rst). It is left out of the default flow.
+- The top (top-r15) misses setup by 6.1 ps at SS on 3 endpoints (overflow
+  queue 1's read index into the NW slice) and hold by 5.7 ps at FF on 3
+  (NE slice outputs wired straight to overflow queue 1 registers). It is
+  top-r8b's routes repaired by the routed ECO (runs/top-r15.rst, and
+  doc/floorplan_top.rst, section Routed ECO):
+  - a first pass, as in top-r10 (runs/top-r10.rst);
+  - a second pass on an extraction of the first pass's routes, which
+    changes clock cells by threshold swaps only;
+  - threshold swaps chosen from the sign-off's timing of the second pass.
+
+  The failing setup paths have no L or R cell left. The second pass's hold
+  repair put no buffer on the nets that slice outputs drive. One of its hold
+  buffers took a slice output net across pool bank 1 to 478 ps of slew.
+  Another, 0.65 um from that bank's east edge, left two M2 spacing markers
+  that its detailed routing did not clear in 64 iterations.
+
+  A mending step behind `TOP_ECO_MEND=1` (flow/mastic_cbuf/eco_mend.tcl)
+  buffers such nets at the slice's pin and such registers at their D pins,
+  and moves the buffer away from the bank. Its run was stopped by the
+  machine's memory in detailed routing, beside a sign-off run, and has not
+  been repeated.
+- The routed ECO touches clock nets only by threshold swaps. In top-r14 a
+  root buffer at each clock port and larger clock buffers had their nets
+  routed again without the tree's non-default rule. The port's net grew from
+  30 to 53 fF, and hold missed by 154 ps on 3,157 endpoints
+  (runs/top-r14.rst).
 - Detailed routing of top-r7, top-r8 and its rebuild stopped at two M2
   spacing markers at a pool bank's pin edge. The flow blocks that M3 track
   before detailed routing, and top-r8b passes the sign-off's routing check
-  (runs/top-r8b.rst).
+  (runs/top-r8b.rst). top-r15's two markers, at the same bank's east edge,
+  come from the routed ECO's second pass (see above).
 - The drc check at the top reports 448 M4.W.3 markers, all of them the
   slices' M4 via pads on the supply bars of the register files inside the
   slices. These macros are black boxes with no layout. The slice's own drc
@@ -206,19 +207,19 @@ Open points
   feedthroughs in the synthesized netlist, and an early run made with the
   slice's views at hand reports them as untimed endpoints. The top's
   placement ties each at its port (constant_outputs.tcl).
-- Port skew at the top is 103.2 ps against 58.8 at 9 port registers, and 5
-  clock pins are over 60 ps slew at TT, up to 210 ps (top-r8b). The worst
-  register shares one leaf net of the register tree with another 56 um away,
-  routed over 208 um around the east pool bank. The other 8 are the north
-  credit data registers, 78 um from their clock gate. The routed ECO moved
-  the far register to a nearer leaf, which cleared it, and moved the credit
-  data gate to SL and then ICGx2, which left those registers 64.5 ps late
-  (top-r10). The other three slow clock pins (up to 73.6 ps) hang on branch
-  buffers. The clock port drives its 30 fF net through the SDC's BUFx2
-  driving cell, and the sign-off credits none of that pin's early and late
-  spread (51 ps on the worst setup path of top-r10) as common path. A root
-  buffer at the port ahead of the tree was not tried; a strong driving cell
-  alone, tried in a timing session, made setup worse, since the tree is
-  balanced around the slow port.
+- Port skew at the top passes (top-r15). top-r8b had 9 port registers over
+  the 58.8 ps limit, up to 103.2 ps: `lane_valid[1]`, whose leaf net was
+  routed over 208 um around the east pool bank, and 8 credit data registers
+  78 um from their clock gate. The first ECO pass moved the far register to
+  a nearer leaf and the credit gate to ICGx2 SL (64.5 ps in top-r10). The
+  second pass moved the leaf buffer that clocks that gate to SL. Two clock
+  pins of the spill read data tree are still over 60 ps of slew at TT
+  (73.8 ps). Their drivers are SL, and a larger driver would route the
+  clock net again (top-r14).
+- The clock port drives its 30 fF net through the SDC's BUFx2 driving cell.
+  The sign-off credits none of that pin's early and late spread as common
+  path (51 ps on top-r10's worst setup path). A root buffer put at the port
+  by the routed ECO broke hold, since its net was routed again
+  (top-r14). One put there ahead of the clock tree has not been tried.
 - The cell counts exceed the plan's estimates: 33,641 placed per slice at the
   lowest allowed channel count, and about 47,000 synthesized at the top.
