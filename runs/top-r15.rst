@@ -69,3 +69,100 @@ scripts/eco/vt_swaps.tcl (``ECO_STEP=setup``, paths under 5 ps at SS) chose
 session. A second round found no L or R cell left on the failing paths. The
 ``check`` step at FF found none of the swapped cells on a failing hold path.
 The list is flow/mastic_cbuf/eco_swaps_2.tcl.
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/mastic_cbuf.toml`` ran on top-r15 twice:
+
+* in the worktree of the swaps run, at 6 threads (``-j 5``);
+* again in the main checkout with ``--record`` (``-j 6``), after its build
+  folder took top-r15's results.
+
+The first run's verdict was SIGNOFF FAIL with 24 checks passing:
+
+* it failed on routing, whose two markers had no row in signoff/pending
+  then;
+* it failed on record, since runs/signoff.csv still held top-r8b's setup
+  figure.
+
+The recorded run, with the routing row added to signoff/pending, gave
+SIGNOFF OPEN with 24 checks passing. Open: routing, drc, slack, clocks and
+electrical. Record was not applicable, since the run wrote its 20 figures
+to runs/signoff.csv. Both runs gave the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-r8b
+     - top-r15
+   * - setup at SS
+     - -30.0 ps (5 endpoints)
+     - -6.1 ps (3), ``u_pool.g_overflow[1].u_queue.read_index`` into
+       ``u_slice_nw/prd_req_ready``
+   * - hold at FF
+     - -13.9 ps (88 endpoints)
+     - -5.7 ps (3), ``u_slice_ne/ovf_data[199]`` into overflow queue 1
+   * - port skew at SS
+     - 103.2 ps, 9 port registers over
+     - passes
+   * - clock pin slew at TT
+     - 210.4 ps, 5 pins
+     - 73.8 ps, 2 pins (``u_spill.u_read_data.entries[553]`` worst)
+   * - slew at SS
+     - 7 pins, worst 369 ps
+     - 2 pins, worst 478 ps (``u_pool.g_overflow[1].u_queue.entry[152]/D``)
+   * - routing
+     - passes
+     - 2 M2 spacing markers at pool bank 1's east edge
+   * - drc
+     - M4.W.3, 448 markers (the 'tool:' row)
+     - the same 448
+   * - static IR drop
+     - 1.34% (VDD), 1.17% (VSS)
+     - 1.35% (VDD, 9.43 mV), 1.18% (VSS, 8.26 mV)
+   * - mutants
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20 (survivors 0 and 107, as before)
+   * - cell area
+     - 9,262 um2
+     - 9,286.2 um2
+
+Every other check passes, as for top-r8b: lvs, gatesim, equiv, bench,
+coverage (99.38% of lines, 99.04% of branches), power, placement and the
+rest.
+
+Mending step (top-r15m)
+-----------------------
+
+The mending step (flow/mastic_cbuf/eco_mend.tcl, ``TOP_ECO_MEND=1``) ran
+on the swaps run's database with ``TOP_ECO_FIRST_PASS=3``. Its first three
+starts stopped before any edit, on faults in the step itself:
+
+* a buffer cell given as a list of two library cells;
+* twice, signal 11 while walking the pins of timing paths after the worst
+  slack had been read.
+
+The timing is now read in a session of its own. The fourth start then
+chose, from the extracted routes:
+
+* a BUFx4f at the NE slice's ``ovf_data[152]`` pin;
+* 22 hold buffers for overflow queue 1 registers fed straight from slice
+  outputs (-7.3 to 3.9 ps in its timing);
+* a 1 um move for ``hold20441``.
+
+It routed 48 nets again. The machine's memory stopped its detailed routing
+(signal 9) while the first whole sign-off ran beside it.
+
+A fifth start made the same choices. Its detailed routing went from 1,173
+markers after the first iteration to 186, 65 and 34, then held at 32 in
+the fourth to sixth:
+
+* 12 M3 and 2 M4 spacing;
+* 9 shorts on M3, M5 and M6;
+* 2 cut spacing and 1 end of line.
+
+It was stopped there, to leave the memory to the recorded sign-off run
+beside it. The step has no finished run, and it stays off
+(``TOP_ECO_MEND=0``).

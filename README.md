@@ -22,7 +22,8 @@ its views with the supply pieces, and again at f9c4d30 with the current
 bench. The top on the frozen RTL is top-r15 (runs/top-r15.rst): top-r8b's
 detailed routes (runs/top-r8b.rst) repaired by the routed ECO in two passes
 and then threshold swaps chosen from the sign-off's timing of the second
-pass. Its whole sign-off is in runs/top-r15.rst. Setup misses by 6.1 ps on
+pass. Its whole sign-off (`signoff run signoff/mastic_cbuf.toml -j 6
+--record`, runs/top-r15.rst) is SIGNOFF OPEN with 24 checks passing. Setup misses by 6.1 ps on
 3 endpoints and hold by 5.7 ps on 3, against 30.0 ps on 5 and 13.9 ps on 88
 for top-r8b; port skew now passes. Two clock pins are over the slew limit
 at 73.8 ps, two data pins at 478 ps, and the second pass's routing left two
@@ -49,27 +50,27 @@ Targets and results
 | stream throughput, lowest of eight directions | 1,000 flits per 1,000 cycles | 1,000 | signoff bench, `+test=workload`, slice-r8-eco sign-off |
 | pool read, request to egress pipeline | at most 9 cycles | 7 in the workload | same |
 | dequeue to credit message | at most 7 cycles | 3 | same |
-| testbench runs | all pass | every run passes at both levels (11 runs) | sign-off of the slice at f9c4d30 and of top-r8b at 92b7601 |
-| mutants caught | 85% of 30, 70% of 20 in control logic | top 29 of 30 (96.7%), 19 of 20 (95%); slice 27 of 30 (90%), 17 of 20 (85%) | top-r8b sign-off at 92b7601; slice sign-off at f9c4d30 |
-| coverage | 90% of lines and branches | top 99.4% and 99.0%; slice 100% and 100% (through the top's bench) | top-r8b sign-off at 92b7601; slice sign-off at f9c4d30 |
+| testbench runs | all pass | every run passes at both levels (11 runs) | sign-off of the slice at f9c4d30 and of top-r15 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | top 29 of 30 (96.7%), 19 of 20 (95%); slice 27 of 30 (90%), 17 of 20 (85%) | top-r15 sign-off; slice sign-off at f9c4d30 |
+| coverage | 90% of lines and branches | top 99.4% and 99.0%; slice 100% and 100% (through the top's bench) | top-r15 sign-off; slice sign-off at f9c4d30 |
 | core clock, slice | 850 MHz at SS | setup +3.2 ps (feedthroughs), +12.6 ps (registers); hold +3.3 ps at FF | slice-r8-eco sign-off (runs/slice-r8-eco.rst) |
 | slice utilization, routed | 54% | 53.8% | slice-r8 (146 x 98 um) |
-| SLVT share | at most 32% per level | slice 6.5%, top 7.9% | `make check-vt` on slice-r8-eco and top-r8b with its ECO |
+| SLVT share | at most 32% per level | slice 6.5%, top 7.9% | `make check-vt` on slice-r8-eco and top-r15 |
 | slice cells (plan) | about 21,000 | 33,641 placed | slice-r8 |
 | top cells (plan) | about 17,000 | 47,326 synthesized | `make top-synth`, commit 4a6768b |
 | channels between slices | at most 10 um | 7.8 um | top floorplan |
 | slice static IR drop | 0.6% per rail | 0.29% (VDD), 0.26% (VSS) | slice-r8-eco sign-off |
 | slice slew | 320 ps | worst 297 ps | slice-r8 sign-off |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | slice-r8-eco, rebuilt by `make signoff` at b948b8b (runs/rebuild-1.rst) |
-| top global and detailed routing | no overflow, no violation | 0 overflow, 0 router violations; the sign-off's routing check passes | top-r8b sign-off at 92b7601 (runs/top-r8b.rst) |
-| top timing, sign-off | setup and hold met | setup -30.0 ps at SS (5 endpoints), hold -13.9 ps at FF (88); output setup met | top-r8b sign-off at 92b7601, after its ECO |
-| top utilization | none set | 59,294 cells | top-r8b, after its ECO |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; drc, slack, clocks and electrical are open, each with its row in signoff/pending | top-r8b with its ECO, whole sign-off at 92b7601 |
-| top static IR drop | 1.4% per rail | 1.34% (VDD, 9.4 mV), 1.17% (VSS, 8.2 mV) | top-r8b sign-off at 92b7601 |
-| flat timing, both levels | setup and hold met | setup -72.8 ps, hold -12.9 ps (SS) and -28.4 ps (FF) | `make check-flat-timing` on top-r8b and slice-r8-eco |
+| top global and detailed routing | no overflow, no violation | 0 overflow; the routed ECO's second pass left 2 M2 spacing markers, and the sign-off's routing check fails on them | top-r15 sign-off (runs/top-r15.rst) |
+| top timing, sign-off | setup and hold met | setup -6.1 ps at SS (3 endpoints), hold -5.7 ps at FF (3); output setup met | top-r15 sign-off |
+| top utilization | none set | 59,565 cells, 9,286 um2 | top-r15 (`make check-vt`; sign-off figures) |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; routing, drc, slack, clocks and electrical are open, each with its row in signoff/pending | top-r15, whole sign-off with `--record` |
+| top static IR drop | 1.4% per rail | 1.35% (VDD, 9.4 mV), 1.18% (VSS, 8.3 mV) | top-r15 sign-off |
+| flat timing, both levels | setup and hold met | setup -73.3 ps, hold -6.0 ps (SS) and -24.4 ps (FF) | `make check-flat-timing` on top-r15 and slice-r8-eco |
 | idle cell power | at most 15% of full load | 38.0% (21.54 mW idle), mostly the clock tree | `make check-idle-power` on top-r8b and slice-r8-eco |
-| latency bounds on the routed netlist | 9 and 7 cycles | pool read 4 to 7, credit 3 | `make check-latency` on top-r8b and slice-r8-eco |
-| scan shift through every chain | all chains shift | slice 4 chains, top 20 chains, 40,611 flops | `make check-scan-shift` on top-r8b and slice-r8-eco |
+| latency bounds on the routed netlist | 9 and 7 cycles | pool read 4 to 7, credit 3 | `make check-latency` on top-r15 and slice-r8-eco |
+| scan shift through every chain | all chains shift | slice 4 chains, top 20 chains, 40,611 flops | `make check-scan-shift` on top-r15 and slice-r8-eco |
 | four-state reset run | no unknown control output | passes (40 outputs, 16 clock gates) | `make check-xprop` at 9301d4d |
 
 Using it
@@ -141,9 +142,10 @@ Open points
 
   A mending step behind `TOP_ECO_MEND=1` (flow/mastic_cbuf/eco_mend.tcl)
   buffers such nets at the slice's pin and such registers at their D pins,
-  and moves the buffer away from the bank. Its run was stopped by the
-  machine's memory in detailed routing, beside a sign-off run, and has not
-  been repeated.
+  and moves the buffer away from the bank. Its first run was stopped by the
+  machine's memory in detailed routing, beside a sign-off run. The second
+  was stopped at 32 router markers after six iterations, to keep the memory
+  for the recorded sign-off. It is off.
 - The routed ECO touches clock nets only by threshold swaps. In top-r14 a
   root buffer at each clock port and larger clock buffers had their nets
   routed again without the tree's non-default rule. The port's net grew from
@@ -163,11 +165,11 @@ Open points
   sign-off command, and `make check-nested-drc` stands in for it. It runs the
   flow deck's M4 rules (M4.W.1 to M4.W.3, M4.W.5, M4.S.1, M4.S.2) on a copy of
   the top GDS with the bars drawn, clipped to the macro's M4 blockage. It
-  gives 0 markers on top-r8, and 20,416 M4.W.3 markers on top-r8's GDS as it is,
-  which is its bad input. M4.S.3 to M4.S.5 are left out of it, since the
+  gives 0 markers on top-r8 and on top-r15, and 20,416 M4.W.3 markers on
+  top-r8's GDS as it is, which is its bad input. M4.S.3 to M4.S.5 are left out of it, since the
   routed top breaks them in thousands of places with or without the bars and
   the sign-off counts them as rules that stock blocks break too.
-- Top IR drop passes at 1.34% and 1.17% (top-r8b). The slice's views give
+- Top IR drop passes at 1.35% and 1.18% (top-r15). The slice's views give
   the supply straps in 2 um pieces of the same metal
   (flow/common/supply_pieces.tcl), because the sign-off draws each slice's
   current at the middle of each pin rectangle, and one more M6 pair crosses
@@ -183,8 +185,8 @@ Open points
   pass on it, but the top's mutants reach 24 of 30 against the 85% bar, and
   it has not been taken through layout. An earlier version of it gave an
   estimate of 2.85% on the slice after its tree and the placed top.
-- Flat timing (top-r8b, slice-r8-eco) misses setup by 72.8 ps (mem_bvalid
-  into the spill engine through the NW feedthrough) and hold by 28.4 ps at
+- Flat timing (top-r15, slice-r8-eco) misses setup by 73.3 ps (mem_bvalid
+  into the spill engine through the NW feedthrough) and hold by 24.4 ps at
   FF (NE slice into overflow queue 1). The hold miss lies inside the slice's
   view, so the top's sign-off does not see it.
 - The bus plan check fails on the slice's feedthroughs: 322 of 464 have
