@@ -166,3 +166,23 @@ the fourth to sixth:
 It was stopped there, to leave the memory to the recorded sign-off run
 beside it. The step has no finished run, and it stays off
 (``TOP_ECO_MEND=0``).
+
+Own checks
+----------
+
+Run in the main checkout on top-r15 and slice-r8-eco:
+
+* ``make check-vt``: passes, SLVT 7.9% of 59,565 top cells.
+* ``make check-scan-shift``: passes, 20 chains and 40,611 flops at the top.
+  The gate-level models first lacked the ICGx2 that the ECO puts on the
+  credit data gate, and the top's build stopped. ICGx2 and ICGx3 were added
+  to scripts/gatesim/clock_gate.v.
+* ``make check-latency``: passes, pool read 4 to 7 cycles, credit 3.
+* ``make check-nested-drc``: passes, 0 markers.
+* ``make check-flat-timing``: fails as listed. Setup is -73.3 ps at SS
+  (``mem_bvalid`` into ``u_spill.responded``). Hold is -6.0 ps at SS and
+  -24.4 ps at FF, the NE slice into overflow queue 1.
+* ``make check-idle-power``: fails as listed, idle cells at 38.01% of full
+  load (21.53 mW against 56.64 mW).
+
+``make check-bus-plan`` was not run on top-r15.
