@@ -185,4 +185,6 @@ Run in the main checkout on top-r15 and slice-r8-eco:
 * ``make check-idle-power``: fails as listed, idle cells at 38.01% of full
   load (21.53 mW against 56.64 mW).
 
-``make check-bus-plan`` was not run on top-r15.
+* ``make check-bus-plan``: fails as listed, on the slice's feedthroughs
+  (142 of 464 with at least 95% of their length on M6, as on top-r8); the
+  top's own rows pass.
