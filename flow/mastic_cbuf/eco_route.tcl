@@ -1,6 +1,7 @@
 # ROUTED ECO
 # Pass 1 is the repair of top-r10 (runs/top-r10.rst). With TOP_ECO_PASSES=2 a
-# second pass follows on an extraction of pass 1's routes (top-r14). A
+# second pass follows on an extraction of pass 1's routes (top-r15; its first
+# form is top-r14), then threshold swaps from the sign-off's timing of it. A
 # database that has had pass 1 already can start at pass 2 with
 # TOP_ECO_FIRST_PASS=2, and one that has had both at the second pass's
 # threshold swaps with TOP_ECO_FIRST_PASS=3.
