@@ -451,16 +451,35 @@ there.
 
 ``TOP_ECO_MEND=1`` adds a mending step (flow/mastic_cbuf/eco_mend.tcl). It
 reads the timing of the extracted routes in a session of its own
-(eco_mend_timing.tcl), with the sign-off's hold constraints, and then:
+(eco_mend_timing.tcl). That session loads the design without constraints
+and reads the project's constraints after the extraction, with the tree
+built, as the sign-off does: the port delays then name the register nearest
+the routed tree's mean arrival, where the flow's written constraints keep
+the tree stage's choice (in top-r16 the step read the paths from
+``crd_ready`` as within its margin, and they missed by 6.7 ps at sign-off).
+It decides there:
 
-- gives a slice output net over the slew limit a BUFx4f beside the slice's
-  pin;
-- gives a register fed straight from a slice output and under 4 ps of hold,
-  with the slices' early delays derated by a further 3%, a BUFx2 R beside
-  its D pin;
-- moves the core cells beside each router marker of the second pass that
-  names a macro 1 um further from it.
+- a BUFx4f halfway from the slice's pin to the farthest load, for a slice
+  output net over the slew limit, and for a slice output on a path within
+  3 ps of setup that drives more than 40 um of wire (in top-r15 the NE
+  slice's ``ft_col_o[0]`` drove 37 fF on the way from ``crd_ready`` to two
+  clock gates' enables);
+- a BUFx2 R beside the D pin of a register fed straight from a slice output
+  and short of hold, with the slices' early delays derated by a further 3%;
+- a new place at the centre of its sinks for a leaf clock buffer whose sink
+  has over 71 ps of slew at the slow corner (in top-r15 the two spill read
+  data leaf buffers stood at a corner of their sinks' box, 78.1 and 73.1 ps
+  there, 73.8 and 67.3 ps at the typical corner, where the limit is 60 ps);
+  leaf nets carry no non-default rule, so routing them again loses none;
+- cells to resize for setup, from a repair by sizing alone (up, and down for
+  side loads) to a 3 ps margin on the extracted routes.
 
-The step then legalises the new and moved cells, with every other cell
-locked, and routes their nets again. Its one run is recorded in
-runs/top-r15.rst. It is off by default.
+The edit session applies these. For each router marker of the second pass
+that names a macro and a net, it moves the net's core cells beside the
+marker 1 um further from the macro, and, where the marker lies at the
+macro's edge, puts a routing blockage on the marker's layer along that edge
+(0.15 um wide, 5 um either side of the marker) and routes the net again.
+It then legalises the new, moved and resized cells with every other cell
+locked, and routes their nets again. Detailed routing in this step stops
+after 24 iterations, so that its report is always written. Its runs are
+recorded in runs/top-r15.rst and runs/top-r16.rst. It is off by default.

@@ -59,3 +59,6 @@ top-r13,2026-12-24,a8cc0b2's routed ECO in one pass (hold to 7 ps; a site either
 top-r14,2026-12-24,second routed ECO pass on top-r10 with root buffers at the clock ports and larger clock buffers (TOP_ECO_PASSES=2 TOP_ECO_FIRST_PASS=2; 6 threads; runs/top-r14.rst),mastic_cbuf,GDS; sign-off of timing and routing (not taken: rerouted clock nets),-68.2 (sign-off SS),not read,-154.3 (sign-off FF),0,0 (router),not read,not read,not written
 top-r15,2026-12-25,routed ECO in two passes on the rebuild's routes then threshold swaps from the sign-off's timing of the second pass (TOP_ROUTED_ECO=1 TOP_ECO_PASSES=2; 6 threads; runs/top-r15.rst),mastic_cbuf,GDS; whole sign-off (routing: 2 markers; slack; clocks; electrical; drc tool row open),-6.1 (sign-off SS),-10.7 (sign-off SS),-5.7 (sign-off FF),0,2 (router),not read,9286.2,not written
 top-r15m,2026-12-25,mending step on top-r15 (TOP_ECO_MEND=1 TOP_ECO_FIRST_PASS=3: buffer at a slice output; 22 hold buffers; one buffer moved off a pool bank; 48 nets; 6 threads; runs/top-r15.rst),mastic_cbuf,detailed routing in the ECO (first start stopped by memory; second stopped at 32 markers in its sixth iteration),not read,not read,not read,not read,32 (router; stopped),not read,not read,not written
+top-r15m2,2026-12-25,mending step on top-r15 with 4 hold buffers (threshold 0 ps) and the slice-pin buffer and cell move (TOP_ECO_MEND=1 TOP_ECO_FIRST_PASS=3; 12 nets; 6 threads; runs/top-r16.rst),mastic_cbuf,detailed routing in the ECO (stopped at 3 markers in its eighth iteration),not read,not read,not read,not read,3 (router; stopped),not read,not read,not written
+top-r16,2026-12-25,mending step with slice-pin buffers for slew and setup; 4 hold buffers; 2 leaf clock buffers moved; 7 resizes (TOP_ECO_MEND=1 TOP_ECO_FIRST_PASS=3; 28 nets; 6 threads; runs/top-r16.rst),mastic_cbuf,GDS; sign-off of slack; clocks; electrical; parasitics and routing (not taken),-6.7 (sign-off SS),-17.8 (sign-off SS),+1.4 (sign-off FF),0,2 (router),not read,not read,not written
+top-r16b,2026-12-25,top-r16 with a routing blockage at the bank edge markers (runs/top-r16.rst),mastic_cbuf,stopped before its detailed routing in favour of top-r17,not read,not read,not read,not read,not read,not read,not read,not written

@@ -1,23 +1,26 @@
 # MENDING AFTER THE SECOND PASS
 # Sourced by eco_route.tcl after the second pass and its threshold swaps.
-# Three things that the second pass's routes can leave, each seen in
-# top-r15 (runs/top-r15.rst), are mended here, and their nets are routed
-# again:
+# What the second pass's routes can leave, each seen in top-r15
+# (runs/top-r15.rst), is mended here, and the nets are routed again:
 #
 # * A net driven by a slice output whose pins are over the slew limit on the
 #   extracted routes gets a BUFx4f next to the slice's pin, driving all its
 #   loads. A slice output cannot be sized. In top-r15 a hold buffer that the
 #   second pass added to the NE slice's ovf_data[152] brought that net, which
-#   crosses a pool bank, to 478 ps at SS.
+#   crosses a pool bank, to 478 ps at SS. A slice output that drives a long
+#   net on a path short of setup gets the same buffer.
 # * A register fed straight from a slice output and short of hold gets a
 #   hold buffer beside its D pin.
+# * A leaf clock buffer with a sink over the slew limit moves to the centre
+#   of its sinks.
+# * Cells on paths short of setup are resized.
 # * Each marker of the second pass's router report (5_3_eco_drc_2.rpt) that
 #   names a macro and a net has that net's core cells within 2 um of the
 #   marker moved 1 um further from the macro. In top-r15 two M2 spacing
 #   markers were left between a pool bank and the input of a new hold
 #   buffer 0.65 um from the bank's edge.
 #
-# New and moved cells are legalised with every other cell locked.
+# New, moved and resized cells are legalised with every other cell locked.
 set block [ord::get_db_block]
 
 # TIMING
@@ -32,8 +35,9 @@ exec $::env(OPENROAD_EXE) -no_init -exit -threads 1 [file join [file dirname [in
 exec $::env(OPENROAD_EXE) -no_init -exit -threads 1 [file join [file dirname [info script]] eco_mend_timing.tcl] \
   >& $::env(LOG_DIR)/5_3_mend_timing.log
 source $::env(MEND_OUT)
-puts "ECO mend: [dict size $mend_slew_nets] slice output nets over the slew limit,\
-  [dict size $mend_hold] registers short of hold"
+puts "ECO mend: [dict size $mend_slew_nets] slice output nets over the slew limit or on short setup paths,\
+  [dict size $mend_hold] registers short of hold, [dict size $mend_clock_moves] leaf clock buffers to move,\
+  [dict size $mend_resize] cells to resize for setup"
 
 # EDITS
 # The timing above is read before any edit.
@@ -57,6 +61,24 @@ foreach name [dict keys $mend_slew_nets] {
   set driver [$net getFirstOutput]
   dict set slew_nets $name [list $net $driver]
   incr count
+  # Halfway from the slice's pin to its farthest load, so that the slice
+  # and the buffer each drive half of the wire. In top-r16 a BUFx4f beside
+  # the pin drove the whole 104 um of ovf_data[152]'s wire across pool bank
+  # 1, and its far load had 503 ps of slew at SS.
+  lassign [$driver getAvgXY] found px py
+  set far_x $px
+  set far_y $py
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [$iterm getAvgXY] found lx ly
+    set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+    if {$distance > $far} {
+      set far $distance
+      set far_x $lx
+      set far_y $ly
+    }
+  }
   set buffer [odb::dbInst_create $block $buffer_master eco_mend_slew_$count]
   set output [odb::dbNet_create $block eco_mend_slew_${count}_net]
   foreach iterm [$net getITerms] {
@@ -67,15 +89,7 @@ foreach name [dict keys $mend_slew_nets] {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
-  # Beside the pin, outside the slice
-  lassign [$driver getAvgXY] found px py
-  set box [[$driver getInst] getBBox]
-  if {$px - [$box xMin] < [$box xMax] - $px} {
-    set px [expr {[$box xMin] - 2000}]
-  } else {
-    set px [expr {[$box xMax] + 1000}]
-  }
-  $buffer setLocation $px $py
+  $buffer setLocation [expr {($px + $far_x) / 2}] [expr {($py + $far_y) / 2}]
   $buffer setPlacementStatus PLACED
   dict set touched [$net getName] $net
   dict set touched [$output getName] $output
@@ -103,9 +117,28 @@ dict for {name slack} $mend_hold {
   puts "ECO mend: eco_mend_hold_$count ahead of $name ($slack ps here)"
 }
 
+# CLOCK LEAF BUFFERS
+# To the centre of their sinks; legalisation finds the site.
+dict for {name move} $mend_clock_moves {
+  lassign $move x y slew
+  set inst [$block findInst $name]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+  puts "ECO mend: $name moves to ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um for a sink at $slew ps"
+}
+
+# RESIZING FOR SETUP
+dict for {name master} $mend_resize {
+  set inst [$block findInst $name]
+  puts "ECO mend: $name [[$inst getMaster] getName] to $master"
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
 # MARKERS AT MACRO EDGES
 set report_path $::env(REPORTS_DIR)/5_3_eco_drc_2.rpt
 set moves {}
+set blocked 0
 if {[file exists $report_path]} {
   set report [open $report_path]
   set text [read $report]
@@ -113,7 +146,7 @@ if {[file exists $report_path]} {
   set srcs ""
   foreach line [split $text \n] {
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> srcs]} continue
-    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} continue
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer_name]} continue
     set macro ""
     set net ""
     # Names keep the database's escapes, so the sources are split on blanks
@@ -133,6 +166,30 @@ if {[file exists $report_path]} {
     set mx [expr {int(($x1 + $x2) / 2 * 1000)}]
     set my [expr {int(($y1 + $y2) / 2 * 1000)}]
     set box [$macro getBBox]
+    # A marker just outside the macro's edge also gets a routing blockage on
+    # its layer, 0.15 um wide along that edge and 5 um either side of it,
+    # and its net is routed again. In top-r15 the marker net's via from M3
+    # to M2 sat on the first M3 track beside pool bank 1's east edge, and
+    # moving the cell alone (runs/top-r16.rst) left 2 markers there.
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set strip ""
+    if {$layer ne "NULL"} {
+      if {abs($mx - [$box xMax]) < 100} {
+        set strip [list [$box xMax] [expr {$my - 5000}] [expr {[$box xMax] + 150}] [expr {$my + 5000}]]
+      } elseif {abs($mx - [$box xMin]) < 100} {
+        set strip [list [expr {[$box xMin] - 150}] [expr {$my - 5000}] [$box xMin] [expr {$my + 5000}]]
+      } elseif {abs($my - [$box yMax]) < 100} {
+        set strip [list [expr {$mx - 5000}] [$box yMax] [expr {$mx + 5000}] [expr {[$box yMax] + 150}]]
+      } elseif {abs($my - [$box yMin]) < 100} {
+        set strip [list [expr {$mx - 5000}] [expr {[$box yMin] - 150}] [expr {$mx + 5000}] [$box yMin]]
+      }
+    }
+    if {$strip ne ""} {
+      odb::dbObstruction_create $block $layer {*}$strip
+      dict set touched [$net getName] $net
+      incr blocked
+      puts "ECO mend: routing blockage on $layer_name at ([join [lmap v $strip {expr {$v / 1000.0}}] {, }]) um for [$net getName]"
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] isBlock]} continue
@@ -158,7 +215,8 @@ dict for {name move} $moves {
   puts "ECO mend: $name moves [expr {$dx / 1000.0}] um"
 }
 
-if {[dict size $moves] || [dict size $slew_nets] || [dict size $mend_hold]} {
+if {$blocked || [dict size $moves] || [dict size $slew_nets] || [dict size $mend_hold] || [dict size $mend_clock_moves]
+    || [dict size $mend_resize]} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -190,7 +248,10 @@ if {[dict size $moves] || [dict size $slew_nets] || [dict size $mend_hold]} {
   }
   puts "ECO mend: [dict size $touched] nets routed again"
   global_route -end_incremental -allow_congestion -verbose
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc_3.rpt -droute_end_iter 64 -verbose 1
+  # At most 24 iterations, so that the report is written: a run with 22
+  # hold buffers here sat at 32 markers from its fifth iteration on
+  # (runs/top-r15.rst).
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc_3.rpt -droute_end_iter 24 -verbose 1
   if {![design_is_routed]} {
     error "ECO mend: nets left unrouted"
   }
