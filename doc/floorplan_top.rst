@@ -459,11 +459,15 @@ the tree stage's choice (in top-r16 the step read the paths from
 ``crd_ready`` as within its margin, and they missed by 6.7 ps at sign-off).
 It decides there:
 
-- a BUFx4f halfway from the slice's pin to the farthest load, for a slice
-  output net over the slew limit, and for a slice output on a path within
-  3 ps of setup that drives more than 40 um of wire (in top-r15 the NE
-  slice's ``ft_col_o[0]`` drove 37 fF on the way from ``crd_ready`` to two
-  clock gates' enables);
+- a BUFx4f halfway from the slice's pin to the farthest load for a slice
+  output net over the slew limit, so that each drives half the wire (in
+  top-r17 ``in_data[152]`` of overflow queue 1 passed so, where a buffer
+  beside the pin had left 503 ps in top-r16);
+- a BUFx4f beside the slice's pin for a slice output on a path within 3 ps
+  of setup that drives more than 40 um of wire, so that the slice drives
+  almost no wire (in top-r15 the NE slice's ``ft_col_o[0]`` drove 37 fF on
+  the way from ``crd_ready`` to two clock gates' enables; halfway, in
+  top-r17, it still drove 32 fF and the paths missed by 30.7 ps);
 - a BUFx2 R beside the D pin of a register fed straight from a slice output
   and short of hold, with the slices' early delays derated by a further 3%;
 - a new place at the centre of its sinks for a leaf clock buffer whose sink
@@ -476,10 +480,14 @@ It decides there:
 
 The edit session applies these. For each router marker of the second pass
 that names a macro and a net, it moves the net's core cells beside the
-marker 1 um further from the macro, and, where the marker lies at the
-macro's edge, puts a routing blockage on the marker's layer along that edge
-(0.15 um wide, 5 um either side of the marker) and routes the net again.
+marker 1 um further from the macro. With ``TOP_ECO_MEND_BLOCKAGE=1``,
+where the marker lies at the macro's edge, it also puts a routing blockage
+on the marker's layer along that edge (0.15 um wide, 5 um either side of
+the marker) and routes the net again; in top-r17 that cleared the two M2
+markers, but left one M4 marker on another net at the same edge and 428 ps
+of slew on the rerouted net, so it is off by default.
 It then legalises the new, moved and resized cells with every other cell
 locked, and routes their nets again. Detailed routing in this step stops
 after 24 iterations, so that its report is always written. Its runs are
-recorded in runs/top-r15.rst and runs/top-r16.rst. It is off by default.
+recorded in runs/top-r15.rst, runs/top-r16.rst and runs/top-r17.rst. It is
+off by default.

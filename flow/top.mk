@@ -15,12 +15,16 @@ TOP_CORES ?= 6
 # which keep every wire. TOP_ECO_FIRST_PASS=2 or 3 starts at the second pass
 # or at its swaps, for a routed database that has had the passes before.
 # TOP_ECO_MEND=1 adds a mending step after the swaps (eco_mend.tcl). Its
-# runs so far left misses open (runs/top-r16.rst), so it is off.
+# runs so far left misses open (runs/top-r16.rst, runs/top-r17.rst), so it
+# is off.
 TOP_ROUTED_ECO ?= 1
 TOP_ECO_PASSES ?= 2
 TOP_ECO_FIRST_PASS ?= 1
 TOP_ECO_MEND ?= 0
-export TOP_ECO_PASSES TOP_ECO_FIRST_PASS TOP_ECO_MEND
+# TOP_ECO_MEND_BLOCKAGE=1 adds the mending step's routing blockages at macro
+# edges (runs/top-r17.rst).
+TOP_ECO_MEND_BLOCKAGE ?= 0
+export TOP_ECO_PASSES TOP_ECO_FIRST_PASS TOP_ECO_MEND TOP_ECO_MEND_BLOCKAGE
 ifeq ($(TOP_ROUTED_ECO),1)
   TOP_ECO = $(CURDIR)/flow/mastic_cbuf/eco_route.tcl
   TOP_ECO_INPUTS = $(addprefix $(CURDIR)/flow/mastic_cbuf/,eco_swaps.tcl eco.tcl extract.tcl eco_pass2.tcl eco_swaps_2.tcl eco_mend.tcl eco_mend_timing.tcl hold_constraints.tcl)

@@ -61,10 +61,14 @@ foreach name [dict keys $mend_slew_nets] {
   set driver [$net getFirstOutput]
   dict set slew_nets $name [list $net $driver]
   incr count
-  # Halfway from the slice's pin to its farthest load, so that the slice
-  # and the buffer each drive half of the wire. In top-r16 a BUFx4f beside
-  # the pin drove the whole 104 um of ovf_data[152]'s wire across pool bank
-  # 1, and its far load had 503 ps of slew at SS.
+  # For slew, halfway from the slice's pin to its farthest load, so that
+  # the slice and the buffer each drive half of the wire. In top-r16 a BUFx4f
+  # beside the pin drove the whole 104 um of ovf_data[152]'s wire across
+  # pool bank 1, and its far load had 503 ps of slew at SS; halfway, in
+  # top-r17, the net passed. For setup, beside the pin, so that the slice
+  # drives almost no wire: halfway, in top-r17, the NE slice's ft_col_o[0]
+  # still drove 32 of its 37 fF and the buffer added 34 ps.
+  set reason [dict get $mend_slew_nets $name]
   lassign [$driver getAvgXY] found px py
   set far_x $px
   set far_y $py
@@ -89,11 +93,21 @@ foreach name [dict keys $mend_slew_nets] {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
-  $buffer setLocation [expr {($px + $far_x) / 2}] [expr {($py + $far_y) / 2}]
+  if {$reason eq "setup"} {
+    set box [[$driver getInst] getBBox]
+    if {$px - [$box xMin] < [$box xMax] - $px} {
+      set px [expr {[$box xMin] - 2000}]
+    } else {
+      set px [expr {[$box xMax] + 1000}]
+    }
+    $buffer setLocation $px $py
+  } else {
+    $buffer setLocation [expr {($px + $far_x) / 2}] [expr {($py + $far_y) / 2}]
+  }
   $buffer setPlacementStatus PLACED
   dict set touched [$net getName] $net
   dict set touched [$output getName] $output
-  puts "ECO mend: eco_mend_slew_$count drives the loads of $name"
+  puts "ECO mend: eco_mend_slew_$count drives the loads of $name ($reason)"
 }
 
 set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -184,7 +198,10 @@ if {[file exists $report_path]} {
         set strip [list [expr {$mx - 5000}] [expr {[$box yMin] - 150}] [expr {$mx + 5000}] [$box yMin]]
       }
     }
-    if {$strip ne ""} {
+    # Only with TOP_ECO_MEND_BLOCKAGE=1: in top-r17 the blockage cleared
+    # the two M2 markers, but the net's new route left 428 ps of slew at
+    # its far load and another net an M4 marker at the same edge.
+    if {$strip ne "" && [info exists ::env(TOP_ECO_MEND_BLOCKAGE)] && $::env(TOP_ECO_MEND_BLOCKAGE)} {
       odb::dbObstruction_create $block $layer {*}$strip
       dict set touched [$net getName] $net
       incr blocked

@@ -40,7 +40,7 @@ foreach line [split $text \n] {
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   set driver [$net getFirstOutput]
   if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} {
-    dict set slew_nets [$net getName] 1
+    dict set slew_nets [$net getName] slew
   }
 }
 
@@ -75,7 +75,9 @@ foreach end [sta::find_timing_paths -path_delay max -group_path_count 1000 -slac
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
     if {[[$net getWire] getLength] > 40000} {
-      dict set slew_nets [$net getName] 1
+      if {![dict exists $slew_nets [$net getName]]} {
+        dict set slew_nets [$net getName] setup
+      }
     }
   }
 }

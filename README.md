@@ -29,10 +29,13 @@ for top-r8b; port skew now passes. Two clock pins are over the slew limit
 at 73.8 ps, two data pins at 478 ps, and the second pass's routing left two
 M2 spacing markers at a pool bank's edge. Every miss is in signoff/pending.
 The drc check's M4.W.3 markers come from a limitation of the sign-off
-command (see below). A mending step for the hold, slew and routing misses
-is in the flow behind `TOP_ECO_MEND=1`, but its run has not finished. Root
-buffers at the clock ports and larger clock buffers, tried as part of the
-second pass, broke hold when their nets were routed again (runs/top-r14.rst).
+command (see below). A mending step after the swaps is in the flow behind
+`TOP_ECO_MEND=1`, off by default: in its runs (top-r16 and top-r17,
+runs/top-r16.rst and runs/top-r17.rst, each signed off only in part) it
+cleared hold and the clock pin slew, and in one run the data pin slew, but
+setup got worse. Root buffers at the clock ports and larger clock buffers,
+tried as part of the second pass, broke hold when their nets were routed
+again (runs/top-r14.rst).
 Copies of far clock gates and moves of far flops to nearer leaves, tried at
 the clock tree stage, cost 43 ps of setup at global routing
 (runs/top-cts-10.rst). A clock layer range and a tighter tree did not help
@@ -140,12 +143,27 @@ Open points
   Another, 0.65 um from that bank's east edge, left two M2 spacing markers
   that its detailed routing did not clear in 64 iterations.
 
-  A mending step behind `TOP_ECO_MEND=1` (flow/mastic_cbuf/eco_mend.tcl)
-  buffers such nets at the slice's pin and such registers at their D pins,
-  and moves the buffer away from the bank. Its first run was stopped by the
-  machine's memory in detailed routing, beside a sign-off run. The second
-  was stopped at 32 router markers after six iterations, to keep the memory
-  for the recorded sign-off. It is off.
+  A mending step behind `TOP_ECO_MEND=1` (flow/mastic_cbuf/eco_mend.tcl,
+  off) works on the extracted routes after the swaps: a buffer for a slice
+  output net over the slew limit or on a short setup path, hold buffers at
+  the D pins of registers fed straight from slice outputs, a move of a leaf
+  clock buffer to the centre of its sinks, resizing for setup, and moves
+  (or, with `TOP_ECO_MEND_BLOCKAGE=1`, routing blockages) at the second
+  pass's markers. Sign-off of slack, clocks, electrical and routing on its
+  runs:
+  - top-r16 (runs/top-r16.rst): hold +1.4 ps at FF and the clocks check
+    pass; setup -6.7 ps on the paths from `crd_ready` to two clock gates,
+    which its timing had read as within margin on the flow's written
+    constraints; slew 503 ps with the buffer beside the slice's pin; the
+    same 2 M2 markers.
+  - top-r17 (runs/top-r17.rst), on the project's constraints: hold passes
+    and `in_data[152]` passes with its buffer halfway to the far load;
+    setup -30.7 ps, since the buffer put halfway on the setup path added
+    34 ps and left the slice most of its wire; the blockage cleared the M2
+    markers but left 1 M4 marker and 428 ps of slew on the rerouted net.
+
+  The step now puts the buffer beside the pin for a setup path, and the
+  blockage is off by default.
 - The routed ECO touches clock nets only by threshold swaps. In top-r14 a
   root buffer at each clock port and larger clock buffers had their nets
   routed again without the tree's non-default rule. The port's net grew from
@@ -217,7 +235,8 @@ Open points
   second pass moved the leaf buffer that clocks that gate to SL. Two clock
   pins of the spill read data tree are still over 60 ps of slew at TT
   (73.8 ps). Their drivers are SL, and a larger driver would route the
-  clock net again (top-r14).
+  clock net again (top-r14). Moving the two leaf buffers to the centre of
+  their sinks, as the mending step does, passes the clocks check (top-r16).
 - The clock port drives its 30 fF net through the SDC's BUFx2 driving cell.
   The sign-off credits none of that pin's early and late spread as common
   path (51 ps on top-r10's worst setup path). A root buffer put at the port
