@@ -38,7 +38,7 @@ slice-r8-eco,2026-12-23,99e1f79 (nine threshold swaps on slice-r8; fill to views
 top-r5,2026-12-23,ce49c34 (6 threads),mastic_cbuf,detailed routing (stopped at 259 violations),0.5 (flow at global routing),0.0,6.0 (flow at global routing),0,259 (router; stopped),58587,not written,not written
 top-r5d,2026-12-23,ce49c34 with the strips open and placement density 0.50 (6 threads; now the configuration),mastic_cbuf,detailed routing (0 violations; not finished),-10.5 (flow at global routing),-10.7,6.0 (flow at global routing),0,0 (router),58858,not written,not written
 top-r6,2026-12-23,0c3b40a with slice-r8-eco views (6 threads),mastic_cbuf,GDS and views; sign-off in runs/top-r6.rst,-77.7 (sign-off SS),-812 (sign-off SS),-22.8 (sign-off FF),0,0 (router); 448 drc markers,59572,9254.2,not written
-top-r7,2026-12-23,top-r6 with the supply pieces in the slice views, the register file straps and the second repair at global routing (6 threads; command-line settings in build/flow/mastic_cbuf_r7),mastic_cbuf,GDS and views (2 router violations); not signed off,-38.1 (flow at global routing),-278.4,5.6 (flow at global routing),0,2 (router),not read,not read,not written
+top-r7,2026-12-23,top-r6 with the supply pieces in the slice views; the register file straps and the second repair at global routing (6 threads; command-line settings in build/flow/mastic_cbuf_r7),mastic_cbuf,GDS and views (2 router violations); not signed off,-38.1 (flow at global routing),-278.4,5.6 (flow at global routing),0,2 (router),not read,not read,not written
 top-r8,2026-12-23,9301d4d with slice-r8-eco's views in supply pieces (6 threads),mastic_cbuf,GDS and views; sign-off timing before the ECO,-43.3 (sign-off SS),-237.6 (sign-off SS),-15.7 (sign-off FF),0,2 (router),59294,not read,not written
 top-r8-eco,2026-12-23,33aef0e: top-r8 with 261 threshold swaps before fill (6 threads),mastic_cbuf,GDS views and sign-off (runs/top-r8.rst),-29.1 (sign-off SS),-51.9 (sign-off SS),-14.4 (sign-off FF),0,2 (router); 448 drc markers,59294,9262,not written
 slice-r8-eco rebuild,2026-12-24,b948b8b from a clean checkout (make slice-abstract and make signoff; 8 threads),cbuf_slice,GDS views and sign-off (SIGNOFF PASS; runs/rebuild-1.rst),3.2 (sign-off),0.0 (sign-off),3.3 (sign-off FF),0,0,33641,5289.4,53.8
