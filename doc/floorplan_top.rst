@@ -463,11 +463,12 @@ It decides there:
   output net over the slew limit, so that each drives half the wire (in
   top-r17 ``in_data[152]`` of overflow queue 1 passed so, where a buffer
   beside the pin had left 503 ps in top-r16);
-- a BUFx4f beside the slice's pin for a slice output on a path within 3 ps
-  of setup that drives more than 40 um of wire, so that the slice drives
-  almost no wire (in top-r15 the NE slice's ``ft_col_o[0]`` drove 37 fF on
-  the way from ``crd_ready`` to two clock gates' enables; halfway, in
-  top-r17, it still drove 32 fF and the paths missed by 30.7 ps);
+- no buffer for a slice output on a short setup path: on the NE slice's
+  ``ft_col_o[0]``, on the paths from ``crd_ready`` to two clock gates'
+  enables, a BUFx4f halfway (top-r17) or beside the pin (top-r18) added
+  33 to 34 ps, and the sign-off still read about 30 fF on the slice's
+  output, so those paths missed by 30.7 and 33.8 ps against 6.7 ps without
+  it (top-r16); this has not run since the rule was taken out;
 - a BUFx2 R beside the D pin of a register fed straight from a slice output
   and short of hold, with the slices' early delays derated by a further 3%;
 - a new place at the centre of its sinks for a leaf clock buffer whose sink
@@ -489,5 +490,4 @@ of slew on the rerouted net, so it is off by default.
 It then legalises the new, moved and resized cells with every other cell
 locked, and routes their nets again. Detailed routing in this step stops
 after 24 iterations, so that its report is always written. Its runs are
-recorded in runs/top-r15.rst, runs/top-r16.rst and runs/top-r17.rst. It is
-off by default.
+recorded in runs/top-r15.rst to runs/top-r18.rst. It is off by default.

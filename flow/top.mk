@@ -15,8 +15,8 @@ TOP_CORES ?= 6
 # which keep every wire. TOP_ECO_FIRST_PASS=2 or 3 starts at the second pass
 # or at its swaps, for a routed database that has had the passes before.
 # TOP_ECO_MEND=1 adds a mending step after the swaps (eco_mend.tcl). Its
-# runs so far left misses open (runs/top-r16.rst, runs/top-r17.rst), so it
-# is off.
+# runs so far left misses open (runs/top-r16.rst to runs/top-r18.rst), so
+# it is off.
 TOP_ROUTED_ECO ?= 1
 TOP_ECO_PASSES ?= 2
 TOP_ECO_FIRST_PASS ?= 1

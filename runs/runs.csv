@@ -63,3 +63,4 @@ top-r15m2,2026-12-25,mending step on top-r15 with 4 hold buffers (threshold 0 ps
 top-r16,2026-12-25,mending step with slice-pin buffers for slew and setup; 4 hold buffers; 2 leaf clock buffers moved; 7 resizes (TOP_ECO_MEND=1 TOP_ECO_FIRST_PASS=3; 28 nets; 6 threads; runs/top-r16.rst),mastic_cbuf,GDS; sign-off of slack; clocks; electrical; parasitics and routing (not taken),-6.7 (sign-off SS),-17.8 (sign-off SS),+1.4 (sign-off FF),0,2 (router),not read,not read,not written
 top-r16b,2026-12-25,top-r16 with a routing blockage at the bank edge markers (runs/top-r16.rst),mastic_cbuf,stopped before its detailed routing in favour of top-r17,not read,not read,not read,not read,not read,not read,not read,not written
 top-r17,2026-12-25,mending step reading the project's constraints after extraction; slice-pin buffers halfway to the far load; M2 blockages at the bank edge markers (TOP_ECO_MEND=1 TOP_ECO_FIRST_PASS=3; 24 nets; 6 threads; runs/top-r17.rst),mastic_cbuf,GDS; sign-off of slack; electrical and parasitics (not taken),-30.7 (sign-off SS),-447.5 (sign-off SS),+2.0 (sign-off FF),0,1 (router),not read,not read,not written
+top-r18,2026-12-25,mending step as top-r17 with the setup-path slice buffer beside the pin and no blockage (TOP_ECO_MEND=1 TOP_ECO_FIRST_PASS=3; 24 nets; 6 threads; runs/top-r18.rst),mastic_cbuf,GDS; sign-off of slack; electrical; parasitics and routing (not taken),-33.8 (sign-off SS),-613.6 (sign-off SS),passes (sign-off),0,0 (router),not read,not read,not written

@@ -46,4 +46,4 @@ then 4, then 1 marker from its tenth iteration, and ended at its 24th with
 
 Decision: not taken. The mending step now puts the buffer halfway only for
 a slew miss, and beside the pin for a setup path. The blockages are kept
-behind ``TOP_ECO_MEND_BLOCKAGE=1``, off by default. top-r18 tries that.
+behind ``TOP_ECO_MEND_BLOCKAGE=1``, off by default. top-r18 tried the buffer beside the pin (runs/top-r18.rst).

@@ -65,9 +65,9 @@ foreach name [dict keys $mend_slew_nets] {
   # the slice and the buffer each drive half of the wire. In top-r16 a BUFx4f
   # beside the pin drove the whole 104 um of ovf_data[152]'s wire across
   # pool bank 1, and its far load had 503 ps of slew at SS; halfway, in
-  # top-r17, the net passed. For setup, beside the pin, so that the slice
-  # drives almost no wire: halfway, in top-r17, the NE slice's ft_col_o[0]
-  # still drove 32 of its 37 fF and the buffer added 34 ps.
+  # top-r17 and top-r18, the net passed. The timing session no longer asks
+  # for a buffer on a setup path; its placement beside the pin (top-r18)
+  # is kept for such a request.
   set reason [dict get $mend_slew_nets $name]
   lassign [$driver getAvgXY] found px py
   set far_x $px

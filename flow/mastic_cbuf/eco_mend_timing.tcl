@@ -63,24 +63,11 @@ foreach end [sta::find_timing_paths -path_delay min -group_path_count 100000 -sl
 }
 
 # SETUP THROUGH SLICE OUTPUTS
-# A slice output on a path short of setup (within 3 ps here) that drives more
-# than 40 um of wire gets the buffer at the slice's pin too. In top-r15 the NE
-# slice's ft_col_o[0] drove 37 fF (93 ps) on the paths from crd_ready to the
-# enables of two clock gates, 3.1 ps short at sign-off.
-foreach end [sta::find_timing_paths -path_delay max -group_path_count 1000 -slack_max 3] {
-  foreach pin [[$end path] pins] {
-    if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    if {[[$net getWire] getLength] > 40000} {
-      if {![dict exists $slew_nets [$net getName]]} {
-        dict set slew_nets [$net getName] setup
-      }
-    }
-  }
-}
+# No buffer: in top-r17 and top-r18 a BUFx4f on the NE slice's ft_col_o[0],
+# on the paths from crd_ready to two clock gates, added 33 to 34 ps, and the
+# sign-off still read 29.7 to 32 fF on the slice's output, with 2.5 um of
+# wire to the buffer in top-r18. Those paths missed setup by 30.7 and 33.8
+# ps, against 6.7 ps without the buffer (top-r16).
 
 # CLOCK PIN SLEW
 # A register's clock pin may have 60 ps of slew at the typical corner. In

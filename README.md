@@ -30,10 +30,10 @@ at 73.8 ps, two data pins at 478 ps, and the second pass's routing left two
 M2 spacing markers at a pool bank's edge. Every miss is in signoff/pending.
 The drc check's M4.W.3 markers come from a limitation of the sign-off
 command (see below). A mending step after the swaps is in the flow behind
-`TOP_ECO_MEND=1`, off by default: in its runs (top-r16 and top-r17,
-runs/top-r16.rst and runs/top-r17.rst, each signed off only in part) it
-cleared hold and the clock pin slew, and in one run the data pin slew, but
-setup got worse. Root buffers at the clock ports and larger clock buffers,
+`TOP_ECO_MEND=1`, off by default: in its runs (top-r16 to top-r18,
+runs/top-r16.rst to runs/top-r18.rst, each signed off only in part) it
+cleared hold, the clock pin slew and, in top-r18, the router markers, but
+setup got worse and the slew misses moved to another net. Root buffers at the clock ports and larger clock buffers,
 tried as part of the second pass, broke hold when their nets were routed
 again (runs/top-r14.rst).
 Copies of far clock gates and moves of far flops to nearer leaves, tried at
@@ -162,8 +162,14 @@ Open points
     34 ps and left the slice most of its wire; the blockage cleared the M2
     markers but left 1 M4 marker and 428 ps of slew on the rerouted net.
 
-  The step now puts the buffer beside the pin for a setup path, and the
-  blockage is off by default.
+  - top-r18 (runs/top-r18.rst), the setup buffer beside the pin and no
+    blockage: routing reaches 0 markers and the routing check passes; hold
+    passes; setup -33.8 ps, since the sign-off still reads 29.7 fF on the
+    slice's output with the buffer 2 um away, and the buffer adds 33 ps;
+    3 slew pins on the rerouted `in_data[129]`, worst 425 ps.
+
+  The step no longer buffers a slice output on a setup path (not run since),
+  and the blockage is off by default.
 - The routed ECO touches clock nets only by threshold swaps. In top-r14 a
   root buffer at each clock port and larger clock buffers had their nets
   routed again without the tree's non-default rule. The port's net grew from
