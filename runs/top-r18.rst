@@ -17,11 +17,13 @@ edge are gone without the blockage.
 
 ``signoff run signoff/mastic_cbuf.toml --only
 slack,electrical,parasitics,routing,clocks -j 5 --out
-build/signoff/k18-partial``, read before its clocks check had finished:
+build/signoff/k18-partial``:
 
 * Routing passes: 0 markers. The check fails only because the pending row
   for routing is then unused.
-* Hold passes.
+* Clocks pass (16 of 17 items; the 17th fails only because the pending
+  row for clocks is then unused), as in top-r16.
+* Hold passes (+2.1 ps).
 * Setup misses by 33.8 ps at SS on 53 endpoints, from ``crd_ready`` to the
   clock gates' enables. The buffer stands 2 um from ``ft_col_o[0]`` on the
   NE slice's west edge, with 2.5 um of wire to it (6_final.def), yet the

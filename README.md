@@ -164,7 +164,7 @@ Open points
 
   - top-r18 (runs/top-r18.rst), the setup buffer beside the pin and no
     blockage: routing reaches 0 markers and the routing check passes; hold
-    passes; setup -33.8 ps, since the sign-off still reads 29.7 fF on the
+    and the clocks check pass; setup -33.8 ps, since the sign-off still reads 29.7 fF on the
     slice's output with the buffer 2 um away, and the buffer adds 33 ps;
     3 slew pins on the rerouted `in_data[129]`, worst 425 ps.
 
