@@ -29,6 +29,8 @@ set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
 write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+source [file join [file dirname [info script]] model_limits.tcl]
+model_limits $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 if {[info exists ::env(SUPPLY_PIECE_UM)]} {
   source [file join [file dirname [info script]] supply_pieces.tcl]

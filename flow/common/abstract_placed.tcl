@@ -25,4 +25,6 @@ read_sdc $copy
 estimate_parasitics -placement
 set corner $::env(CORNERS)
 write_timing_model -scene $corner $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
+source [file join [file dirname [info script]] model_limits.tcl]
+model_limits $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
