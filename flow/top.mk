@@ -14,17 +14,23 @@ TOP_CORES ?= 6
 # TOP_ROUTED_ECO=0 runs only the threshold swaps of top-r8b (eco_swaps.tcl),
 # which keep every wire. TOP_ECO_FIRST_PASS=2 or 3 starts at the second pass
 # or at its swaps, for a routed database that has had the passes before.
-# TOP_ECO_MEND=1 adds a mending step after the swaps (eco_mend.tcl). Its
-# runs so far left misses open (runs/top-r16.rst to runs/top-r18.rst), so
-# it is off.
+# TOP_ECO_MEND=1, the default since top-r19 (runs/top-r19.rst), adds a
+# mending step after the swaps (eco_mend.tcl): hold buffers at registers fed
+# by slice outputs, a slew buffer on a slice output net, leaf clock buffer
+# moves, sizing for setup and cell moves at the second pass's markers.
 TOP_ROUTED_ECO ?= 1
 TOP_ECO_PASSES ?= 2
 TOP_ECO_FIRST_PASS ?= 1
-TOP_ECO_MEND ?= 0
-# TOP_ECO_MEND_BLOCKAGE=1 adds the mending step's routing blockages at macro
-# edges (runs/top-r17.rst).
+TOP_ECO_MEND ?= 1
+# Options of the mending step, off: routing blockages at macro edges
+# (TOP_ECO_MEND_BLOCKAGE, runs/top-r17.rst), buffers for slice inputs over
+# the slew limit (TOP_ECO_MEND_INPUTS) and a slew buffer on a slice output
+# net that the router report names (TOP_ECO_MEND_REROUTED), both tried in
+# top-r21 (runs/top-r21.rst).
 TOP_ECO_MEND_BLOCKAGE ?= 0
-export TOP_ECO_PASSES TOP_ECO_FIRST_PASS TOP_ECO_MEND TOP_ECO_MEND_BLOCKAGE
+TOP_ECO_MEND_INPUTS ?= 0
+TOP_ECO_MEND_REROUTED ?= 0
+export TOP_ECO_PASSES TOP_ECO_FIRST_PASS TOP_ECO_MEND TOP_ECO_MEND_BLOCKAGE TOP_ECO_MEND_INPUTS TOP_ECO_MEND_REROUTED
 ifeq ($(TOP_ROUTED_ECO),1)
   TOP_ECO = $(CURDIR)/flow/mastic_cbuf/eco_route.tcl
   TOP_ECO_INPUTS = $(addprefix $(CURDIR)/flow/mastic_cbuf/,eco_swaps.tcl eco.tcl extract.tcl eco_pass2.tcl eco_swaps_2.tcl eco_mend.tcl eco_mend_timing.tcl hold_constraints.tcl)

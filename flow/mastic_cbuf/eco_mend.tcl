@@ -8,7 +8,12 @@
 #   loads. A slice output cannot be sized. In top-r15 a hold buffer that the
 #   second pass added to the NE slice's ovf_data[152] brought that net, which
 #   crosses a pool bank, to 478 ps at SS. A slice output that drives a long
-#   net on a path short of setup gets the same buffer.
+#   net on a path short of setup gets the same buffer, and so does, with
+#   TOP_ECO_MEND_REROUTED=1, one that the second pass's router report names
+#   beside a macro.
+# * With TOP_ECO_MEND_INPUTS=1, a net that a top cell drives, with a slice
+#   input over the slew limit, gets a BUFx4f for each slice whose pin is
+#   over, halfway to that slice's pins.
 # * A register fed straight from a slice output and short of hold gets a
 #   hold buffer beside its D pin.
 # * A leaf clock buffer with a sink over the slew limit moves to the centre
@@ -56,6 +61,27 @@ set touched {}
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 set count 0
 set slew_nets {}
+# A net driven by a slice output that the second pass's router report names
+# beside a macro is routed again below, its cell moved, and so gets the slew
+# buffer too. In top-r18 and top-r19 the move of hold20441 cleared the two
+# markers on in_data[129], but the net's new route gave its far loads 425
+# and 438 ps at SS, where the old route had been under 240 ps.
+# Only with TOP_ECO_MEND_REROUTED=1 (tried in top-r21 with the slice input
+# buffers below, runs/top-r21.rst).
+set report_path $::env(REPORTS_DIR)/5_3_eco_drc_2.rpt
+if {[info exists ::env(TOP_ECO_MEND_REROUTED)] && $::env(TOP_ECO_MEND_REROUTED) && [file exists $report_path]} {
+  set report [open $report_path]
+  foreach source [regexp -all -inline {net:\S+} [read $report]] {
+    set net [$block findNet [string range $source 4 end]]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]
+        && ![dict exists $mend_slew_nets [$net getName]]} {
+      dict set mend_slew_nets [$net getName] rerouted
+    }
+  }
+  close $report
+}
 foreach name [dict keys $mend_slew_nets] {
   set net [$block findNet $name]
   set driver [$net getFirstOutput]
@@ -110,6 +136,93 @@ foreach name [dict keys $mend_slew_nets] {
   puts "ECO mend: eco_mend_slew_$count drives the loads of $name ($reason)"
 }
 
+# SLEW AT SLICE INPUTS
+# For each slice with a pin over the limit on a listed net, a BUFx4f drives
+# that slice's pins of the net, halfway from the driver to the centre of
+# those pins, so that
+# the driver and the buffer each drive half of that wire, as for slice
+# outputs above. The point moves back towards the driver, 5 um at a time,
+# until it is outside every macro and slice; legalisation finds the site.
+# Only with TOP_ECO_MEND_INPUTS=1: in top-r21 the 142 buffers brought the
+# pins over the limit from 145 to 63, but the new routes of some of them
+# detoured around the pool banks, and the worst pin went from 769 to
+# 1,052 ps (runs/top-r21.rst).
+if {![info exists mend_slice_input_nets]} {
+  error "ECO mend: the timing session wrote no slice input nets"
+}
+if {!([info exists ::env(TOP_ECO_MEND_INPUTS)] && $::env(TOP_ECO_MEND_INPUTS))} {
+  set mend_slice_input_nets {}
+}
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc eco_mend_in_block {x y blocks} {
+  foreach box $blocks {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 - 1000 && $x <= $x2 + 1000 && $y >= $y1 - 1000 && $y <= $y2 + 1000} {
+      return 1
+    }
+  }
+  return 0
+}
+set count 0
+foreach name [dict keys $mend_slice_input_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO mend: no net $name"
+  }
+  set driver [$net getFirstOutput]
+  lassign [$driver getAvgXY] found px py
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![[[$iterm getInst] getMaster] isBlock]} continue
+    dict lappend groups [[$iterm getInst] getName] $iterm
+  }
+  dict for {slice pins} $groups {
+    if {[lsearch -exact [dict get $mend_slice_input_nets $name] $slice] < 0} continue
+    set cx 0
+    set cy 0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found lx ly
+      set cx [expr {$cx + $lx / double([llength $pins])}]
+      set cy [expr {$cy + $ly / double([llength $pins])}]
+    }
+    set fraction 0.5
+    set length [expr {abs($cx - $px) + abs($cy - $py)}]
+    set step [expr {$length > 0 ? 5000.0 / $length : 1.0}]
+    while {$fraction > 0} {
+      set bx [expr {int($px + ($cx - $px) * $fraction)}]
+      set by [expr {int($py + ($cy - $py) * $fraction)}]
+      if {![eco_mend_in_block $bx $by $blocks]} break
+      set fraction [expr {$fraction - $step}]
+    }
+    if {$fraction <= 0} {
+      set bx [expr {int($px)}]
+      set by [expr {int($py)}]
+    }
+    incr count
+    set buffer [odb::dbInst_create $block $buffer_master eco_mend_input_$count]
+    set output [odb::dbNet_create $block eco_mend_input_${count}_net]
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    dict set touched [$net getName] $net
+    dict set touched [$output getName] $output
+    puts "ECO mend: eco_mend_input_$count drives [llength $pins] pins of $slice on $name,\
+      [format %.0f [expr {$length / 1000.0}]] um from its driver, at [format %.2f $fraction] of the way"
+  }
+}
+
+set count_inputs $count
 set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set count 0
 dict for {name slack} $mend_hold {
@@ -232,7 +345,7 @@ dict for {name move} $moves {
   puts "ECO mend: $name moves [expr {$dx / 1000.0}] um"
 }
 
-if {$blocked || [dict size $moves] || [dict size $slew_nets] || [dict size $mend_hold] || [dict size $mend_clock_moves]
+if {$blocked || $count_inputs || [dict size $moves] || [dict size $slew_nets] || [dict size $mend_hold] || [dict size $mend_clock_moves]
     || [dict size $mend_resize]} {
   set locked {}
   foreach inst [$block getInsts] {

@@ -28,6 +28,13 @@ sta::redirect_string_begin
 report_check_types -max_slew -violators
 set text [sta::redirect_string_end]
 set slew_nets {}
+# SLEW AT SLICE INPUTS
+# Nets that the top's cells drive, with a slice input over the limit. The
+# slices' timing models had no slew limit until model_limits.tcl gave them
+# one, so neither the flow's repairs nor the passes saw these: 142 slice input pins in top-r15,
+# on 52 nets that reach two to four slices (the configuration write data,
+# the refill and allocation responses), worst 769 ps at SS.
+set slice_input_nets {}
 foreach line [split $text \n] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
   set pin [get_pins -quiet $name]
@@ -41,6 +48,15 @@ foreach line [split $text \n] {
   set driver [$net getFirstOutput]
   if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} {
     dict set slew_nets [$net getName] slew
+  } elseif {$driver ne "NULL"} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+      set slice [[$iterm getInst] getName]
+      if {![dict exists $slice_input_nets [$net getName]]
+          || [lsearch -exact [dict get $slice_input_nets [$net getName]] $slice] < 0} {
+        dict lappend slice_input_nets [$net getName] $slice
+      }
+    }
   }
 }
 
@@ -116,6 +132,7 @@ foreach inst [$block getInsts] {
 
 set out [open $::env(MEND_OUT) w]
 puts $out [list set mend_slew_nets $slew_nets]
+puts $out [list set mend_slice_input_nets $slice_input_nets]
 puts $out [list set mend_hold $hold_pins]
 puts $out [list set mend_clock_moves $clock_moves]
 puts $out [list set mend_resize $resize]
