@@ -66,3 +66,4 @@ top-r17,2026-12-25,mending step reading the project's constraints after extracti
 top-r18,2026-12-25,mending step as top-r17 with the setup-path slice buffer beside the pin and no blockage (TOP_ECO_MEND=1 TOP_ECO_FIRST_PASS=3; 24 nets; 6 threads; runs/top-r18.rst),mastic_cbuf,GDS; sign-off of slack; electrical; parasitics and routing (not taken),-33.8 (sign-off SS),-613.6 (sign-off SS),passes (sign-off),0,0 (router),not read,not read,not written
 top-r19,2026-12-25,mending step without the setup buffer (7cabacf; TOP_ECO_MEND=1 TOP_ECO_FIRST_PASS=3; 22 nets; 6 threads; runs/top-r19.rst),mastic_cbuf,GDS; sign-off of slack; clocks; electrical; parasitics and routing with the slice models' slew limits (not taken),-6.7 (sign-off SS),-17.4 (sign-off SS),+2.1 (sign-off FF),0,0 (router),not read,not read,not written
 top-r20,2026-12-25,top rebuilt from synthesis against the slice models with slew limits (4e4af1e; 6 threads; runs/top-r20.rst),mastic_cbuf,global routing (not routed),-84.5 (GRT WC; -50.9 with the project's constraints),-3473.6 (GRT WC),+6.0 (GRT),0,not run,not read,not read,not written
+top-r21,2026-12-25,mending step with buffers for slice inputs over the slew limit and on the rerouted in_data[129] (TOP_ECO_MEND=1 TOP_ECO_MEND_INPUTS=1 TOP_ECO_MEND_REROUTED=1 TOP_ECO_FIRST_PASS=3; 217 nets; 6 threads; runs/top-r21.rst),mastic_cbuf,GDS; sign-off of slack; clocks; electrical; parasitics and routing (not taken),-6.2 (sign-off SS),-19.5 (sign-off SS),+1.8 (sign-off FF),0,0 (router),not read,not read,not written
