@@ -48,3 +48,38 @@ a buffer at the top cannot take that load off.
 
 Decision: not taken as it stands; the next run (top-r21) adds buffers for
 the slice inputs and for the rerouted ``in_data[129]``.
+
+Whole sign-off
+--------------
+
+top-r19 was then copied into the main build as the top, with the mending
+step on by default (4a6db46), and signed off whole: ``signoff run
+signoff/mastic_cbuf.toml -j 6 --record`` (signoff 1.6d). The first run
+ended with the mutants check in error: mutant 16's bench was stopped from
+outside (exit -15) by a process kill aimed at an own check's Verilator
+build, which matched the bench's Verilator too; everything else was as in
+the second run. The second run, at 3d4168a with the same build:
+
+::
+
+  SIGNOFF OPEN mastic_cbuf (not signed off): 26 passed; open: drc, slack,
+  electrical; not applicable: frozen, antenna, rebuilt, faults, record
+  OPEN  electrical   slew/func/SS: 145 pins over; worst u_slice_ne/rfl_seg[5]
+                     0.7688 ns (at most 0.32)
+  OPEN  slack        setup/func/SS: -0.006734 ns, crd_ready to _76941_/ENA;
+                     4 of 27749 endpoints miss, by 0.01742 ns in all
+  OPEN  drc          rule/M4.W.3: 448 (the tool: row)
+  PASS  routing      6 of 6;  PASS  clocks  16 of 16
+  PASS  mutants      29 of 30 (96.7%), control 19 of 20 (95%)
+  PASS  coverage     lines 99.4%, branches 99.0%
+  PASS  ir           VDD 1.348% (9.44 mV), VSS 1.181% (8.26 mV)
+  figures: setup_slack_ns=-0.006734 hold_slack_ns=0.002098
+           wire_length_um=8.8522e+05 cell_area_um2=9286.6
+
+Own checks on top-r19 (with slice-r8-eco): ``make check-vt`` passes (SLVT
+7.9% of 59,570 cells); ``make check-scan-shift`` and ``make
+check-latency`` pass, and their bad inputs fail; ``make check-nested-drc``
+passes with 0 markers; ``make check-flat-timing`` fails at setup -76.8 ps
+(SS, func), hold -2.0 ps (SS) and -16.3 ps (FF); ``make
+check-idle-power`` fails at 38.01%; ``make check-bus-plan`` fails, 142 of
+464 feedthroughs with at least 95% of their length on M6.
