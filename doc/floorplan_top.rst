@@ -131,6 +131,19 @@ corner position to the next such place:
 The channels between the north and south slices are then 7.848 um, and the
 column is 119.96 um wide.
 
+The top reads each slice as the slice flow's abstract: its LEF and one
+Liberty model for each corner, written by write_timing_model from the
+routed slice (flow/common/abstract.tcl). write_timing_model writes no slew
+limit, so the top was placed, routed and signed off with none at the
+slices' pins. flow/common/model_limits.tcl now gives each model the
+standard cells' 320 ps as its default and at every pin. With it, the
+sign-off of top-r19 finds 142 slice inputs over the limit on 53 nets (the
+configuration write data, the refill and allocation responses, which reach
+two to four slices), worst 769 ps; top-r15 has them as well. A top rebuilt
+against these models repairs them at placement (top-r20), but its timing
+at global routing is 50.9 ps short (runs/top-r20.rst), and the top in the
+build is still the one placed against the models without the limit.
+
 Column
 ------
 
@@ -449,7 +462,8 @@ timing of the second pass's routes (top-r15). They keep every wire. With
 ``TOP_ECO_FIRST_PASS=3`` a routed database that has had both passes starts
 there.
 
-``TOP_ECO_MEND=1`` adds a mending step (flow/mastic_cbuf/eco_mend.tcl). It
+``TOP_ECO_MEND=1``, the default since top-r19, adds a mending step
+(flow/mastic_cbuf/eco_mend.tcl). It
 reads the timing of the extracted routes in a session of its own
 (eco_mend_timing.tcl). That session loads the design without constraints
 and reads the project's constraints after the extraction, with the tree
@@ -468,7 +482,11 @@ It decides there:
   enables, a BUFx4f halfway (top-r17) or beside the pin (top-r18) added
   33 to 34 ps, and the sign-off still read about 30 fF on the slice's
   output, so those paths missed by 30.7 and 33.8 ps against 6.7 ps without
-  it (top-r16); this has not run since the rule was taken out;
+  it (top-r16, and top-r19 after the rule was taken out). The 28.3 fF is
+  the pin's capacitance in the slice's model: write_timing_model gives an
+  output port the load of its net inside the block (here the feedthrough's
+  wire across the slice), and indexes the port's delay tables by the
+  driver's whole load, so no buffer at the top takes it off;
 - a BUFx2 R beside the D pin of a register fed straight from a slice output
   and short of hold, with the slices' early delays derated by a further 3%;
 - a new place at the centre of its sinks for a leaf clock buffer whose sink
@@ -490,4 +508,21 @@ of slew on the rerouted net, so it is off by default.
 It then legalises the new, moved and resized cells with every other cell
 locked, and routes their nets again. Detailed routing in this step stops
 after 24 iterations, so that its report is always written. Its runs are
-recorded in runs/top-r15.rst to runs/top-r18.rst. It is off by default.
+recorded in runs/top-r15.rst to runs/top-r19.rst and runs/top-r21.rst.
+
+Two more options are off by default, both tried in top-r21:
+
+- ``TOP_ECO_MEND_INPUTS=1``: a net that a top cell drives, with a slice
+  input over the slew limit, gets a BUFx4f for each slice whose pin is over,
+  halfway from the driver to that slice's pins (moved back towards the
+  driver while the point lies in a macro or slice). The slices' models
+  carry the slew limit only since flow/common/model_limits.tcl, so the top,
+  placed and routed against models without it, has 142 such pins on 53
+  nets. In top-r21 the buffers left 63 pins over, but some of the new
+  routes detoured around the pool banks and the worst pin rose from 769 to
+  1,052 ps, and one register clock pin went over 60 ps at the typical
+  corner.
+- ``TOP_ECO_MEND_REROUTED=1``: a slice output net that the second pass's
+  router report names beside a macro gets the slew buffer too. Its new
+  route in top-r18 and top-r19 (``in_data[129]``) left its loads at 425 to
+  438 ps; with the buffer they passed in top-r21.

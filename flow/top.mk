@@ -17,20 +17,23 @@ TOP_CORES ?= 6
 # TOP_ECO_MEND=1, the default since top-r19 (runs/top-r19.rst), adds a
 # mending step after the swaps (eco_mend.tcl): hold buffers at registers fed
 # by slice outputs, a slew buffer on a slice output net, leaf clock buffer
-# moves, sizing for setup and cell moves at the second pass's markers.
+# moves, sizing for setup and cell moves at the second pass's markers. Two
+# of its options are on since top-r22 (runs/top-r22.rst): the drivers of
+# slice inputs over the slew limit go to SL (TOP_ECO_MEND_INPUT_VT), and a
+# slice output net that the router report names gets the slew buffer
+# (TOP_ECO_MEND_REROUTED).
 TOP_ROUTED_ECO ?= 1
 TOP_ECO_PASSES ?= 2
 TOP_ECO_FIRST_PASS ?= 1
 TOP_ECO_MEND ?= 1
-# Options of the mending step, off: routing blockages at macro edges
-# (TOP_ECO_MEND_BLOCKAGE, runs/top-r17.rst), buffers for slice inputs over
-# the slew limit (TOP_ECO_MEND_INPUTS) and a slew buffer on a slice output
-# net that the router report names (TOP_ECO_MEND_REROUTED), both tried in
-# top-r21 (runs/top-r21.rst).
+# Options of the mending step that are off: routing blockages at macro
+# edges (TOP_ECO_MEND_BLOCKAGE, runs/top-r17.rst) and buffers for slice
+# inputs over the slew limit (TOP_ECO_MEND_INPUTS, runs/top-r21.rst).
 TOP_ECO_MEND_BLOCKAGE ?= 0
 TOP_ECO_MEND_INPUTS ?= 0
-TOP_ECO_MEND_REROUTED ?= 0
-export TOP_ECO_PASSES TOP_ECO_FIRST_PASS TOP_ECO_MEND TOP_ECO_MEND_BLOCKAGE TOP_ECO_MEND_INPUTS TOP_ECO_MEND_REROUTED
+TOP_ECO_MEND_REROUTED ?= 1
+TOP_ECO_MEND_INPUT_VT ?= 1
+export TOP_ECO_PASSES TOP_ECO_FIRST_PASS TOP_ECO_MEND TOP_ECO_MEND_BLOCKAGE TOP_ECO_MEND_INPUTS TOP_ECO_MEND_REROUTED TOP_ECO_MEND_INPUT_VT
 ifeq ($(TOP_ROUTED_ECO),1)
   TOP_ECO = $(CURDIR)/flow/mastic_cbuf/eco_route.tcl
   TOP_ECO_INPUTS = $(addprefix $(CURDIR)/flow/mastic_cbuf/,eco_swaps.tcl eco.tcl extract.tcl eco_pass2.tcl eco_swaps_2.tcl eco_mend.tcl eco_mend_timing.tcl hold_constraints.tcl)

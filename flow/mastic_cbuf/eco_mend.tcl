@@ -13,7 +13,8 @@
 #   beside a macro.
 # * With TOP_ECO_MEND_INPUTS=1, a net that a top cell drives, with a slice
 #   input over the slew limit, gets a BUFx4f for each slice whose pin is
-#   over, halfway to that slice's pins.
+#   over, halfway to that slice's pins; with TOP_ECO_MEND_INPUT_VT=1 the
+#   net's driver goes to SL instead.
 # * A register fed straight from a slice output and short of hold gets a
 #   hold buffer beside its D pin.
 # * A leaf clock buffer with a sink over the slew limit moves to the centre
@@ -66,8 +67,8 @@ set slew_nets {}
 # buffer too. In top-r18 and top-r19 the move of hold20441 cleared the two
 # markers on in_data[129], but the net's new route gave its far loads 425
 # and 438 ps at SS, where the old route had been under 240 ps.
-# Only with TOP_ECO_MEND_REROUTED=1 (tried in top-r21 with the slice input
-# buffers below, runs/top-r21.rst).
+# With TOP_ECO_MEND_REROUTED=1, the flow's default since top-r22 (first
+# tried in top-r21 with the slice input buffers below).
 set report_path $::env(REPORTS_DIR)/5_3_eco_drc_2.rpt
 if {[info exists ::env(TOP_ECO_MEND_REROUTED)] && $::env(TOP_ECO_MEND_REROUTED) && [file exists $report_path]} {
   set report [open $report_path]
@@ -149,6 +150,21 @@ foreach name [dict keys $mend_slew_nets] {
 # 1,052 ps (runs/top-r21.rst).
 if {![info exists mend_slice_input_nets]} {
   error "ECO mend: the timing session wrote no slice input nets"
+}
+# With TOP_ECO_MEND_INPUT_VT=1, the flow's default since top-r22, the
+# drivers of these nets go to SL instead, which keeps every wire: on
+# top-r19's sign-off view (an STA session) that left 103 of the 145 pins
+# over the limit, worst 719 ps; in top-r22, 105 (runs/top-r22.rst).
+if {[info exists ::env(TOP_ECO_MEND_INPUT_VT)] && $::env(TOP_ECO_MEND_INPUT_VT)} {
+  foreach name [dict keys $mend_slice_input_nets] {
+    set inst [[[$block findNet $name] getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster]} continue
+    set fast_master [[ord::get_db] findMaster $faster]
+    if {$fast_master eq "NULL"} continue
+    $inst swapMaster $fast_master
+    puts "ECO mend: [$inst getName] $master to $faster, driving slice inputs on $name"
+  }
 }
 if {!([info exists ::env(TOP_ECO_MEND_INPUTS)] && $::env(TOP_ECO_MEND_INPUTS))} {
   set mend_slice_input_nets {}

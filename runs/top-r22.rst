@@ -1,0 +1,43 @@
+top-r22: threshold swaps for the slice inputs, and the rerouted net's buffer
+============================================================================
+
+top-r22 is the mending step of top-r19 with two of its options on
+(flow/mastic_cbuf/eco_mend.tcl):
+
+* ``TOP_ECO_MEND_INPUT_VT=1``: the driver of each net with a slice input
+  over the slew limit on the extracted routes goes to SL, which keeps every
+  wire. On top-r19's sign-off view (an STA session with the 53 drivers
+  swapped, not a run) this left 103 of the 145 pins over the limit, worst
+  719 ps.
+* ``TOP_ECO_MEND_REROUTED=1``: the slew buffer halfway to the far load on
+  ``in_data[129]``, the slice output net that the second pass's router
+  report names beside pool bank 1; in top-r21 its loads then passed.
+
+It ran as ``make top-final TOP_ECO_FIRST_PASS=3 TOP_ECO_MEND_INPUT_VT=1
+TOP_ECO_MEND_REROUTED=1`` (6 threads, the mending step on by default) on
+top-r15's routed database after both passes, on the slices' models with the
+slew limits.
+
+The step swapped 33 drivers to SL (the other 20 were SL already), put the
+slew buffers on ``in_data[152]`` and ``in_data[129]``, and made the 4 hold
+buffers, 2 leaf clock moves and 5 resizes of top-r19; no cell moved beside
+the markers, since ``in_data[129]``'s loads had gone to its buffer. 22 nets
+were routed again. Detailed routing went 1,328, 106, 78, 40, 40, 3, 2, 2
+and 0 markers (stage 49 minutes, 27.0 GB peak). Part of its detailed
+routing ran beside top-r19's whole sign-off, with 5 GB of memory left at
+the worst.
+
+``signoff run signoff/mastic_cbuf.toml --only
+slack,electrical,parasitics,routing,clocks -j 3 --out
+build/signoff/o-partial`` (signoff 1.6d):
+
+* Routing passes: 0 markers.
+* Clocks pass (16 of 16 items).
+* Hold passes, +1.7 ps at FF.
+* Setup -5.5 ps at SS on 4 endpoints (11.8 ps in all), the paths from
+  ``crd_ready`` through the NE slice's ``ft_col_o[0]`` to the clock gate
+  ``_76941_`` and the others of top-r19 (-6.7 ps, 17.4 ps in all).
+* Slew: 105 pins over 320 ps at SS (67 at TT, 55 at FF), all of them slice
+  inputs (47 on the NE slice), worst 709 ps at the NE slice's
+  ``rfl_seg[5]``, against 145 in top-r19. ``in_data[129]``'s loads and
+  ``_69425_/Y`` pass.
