@@ -64,6 +64,7 @@ top-r16,2026-12-25,mending step with slice-pin buffers for slew and setup; 4 hol
 top-r16b,2026-12-25,top-r16 with a routing blockage at the bank edge markers (runs/top-r16.rst),mastic_cbuf,stopped before its detailed routing in favour of top-r17,not read,not read,not read,not read,not read,not read,not read,not written
 top-r17,2026-12-25,mending step reading the project's constraints after extraction; slice-pin buffers halfway to the far load; M2 blockages at the bank edge markers (TOP_ECO_MEND=1 TOP_ECO_FIRST_PASS=3; 24 nets; 6 threads; runs/top-r17.rst),mastic_cbuf,GDS; sign-off of slack; electrical and parasitics (not taken),-30.7 (sign-off SS),-447.5 (sign-off SS),+2.0 (sign-off FF),0,1 (router),not read,not read,not written
 top-r18,2026-12-25,mending step as top-r17 with the setup-path slice buffer beside the pin and no blockage (TOP_ECO_MEND=1 TOP_ECO_FIRST_PASS=3; 24 nets; 6 threads; runs/top-r18.rst),mastic_cbuf,GDS; sign-off of slack; electrical; parasitics and routing (not taken),-33.8 (sign-off SS),-613.6 (sign-off SS),passes (sign-off),0,0 (router),not read,not read,not written
-top-r19,2026-12-25,mending step without the setup buffer (7cabacf; TOP_ECO_MEND=1 TOP_ECO_FIRST_PASS=3; 22 nets; 6 threads; runs/top-r19.rst),mastic_cbuf,GDS; sign-off of slack; clocks; electrical; parasitics and routing with the slice models' slew limits (not taken),-6.7 (sign-off SS),-17.4 (sign-off SS),+2.1 (sign-off FF),0,0 (router),not read,not read,not written
+top-r19,2026-12-25,mending step without the setup buffer (7cabacf; TOP_ECO_MEND=1 TOP_ECO_FIRST_PASS=3; 22 nets; 6 threads; runs/top-r19.rst),mastic_cbuf,GDS; whole sign-off with the slice models' slew limits (SIGNOFF OPEN: drc; slack; electrical); the top until top-r22,-6.7 (sign-off SS),-17.4 (sign-off SS),+2.1 (sign-off FF),0,0 (router),not read,not read,not written
 top-r20,2026-12-25,top rebuilt from synthesis against the slice models with slew limits (4e4af1e; 6 threads; runs/top-r20.rst),mastic_cbuf,global routing (not routed),-84.5 (GRT WC; -50.9 with the project's constraints),-3473.6 (GRT WC),+6.0 (GRT),0,not run,not read,not read,not written
 top-r21,2026-12-25,mending step with buffers for slice inputs over the slew limit and on the rerouted in_data[129] (TOP_ECO_MEND=1 TOP_ECO_MEND_INPUTS=1 TOP_ECO_MEND_REROUTED=1 TOP_ECO_FIRST_PASS=3; 217 nets; 6 threads; runs/top-r21.rst),mastic_cbuf,GDS; sign-off of slack; clocks; electrical; parasitics and routing (not taken),-6.2 (sign-off SS),-19.5 (sign-off SS),+1.8 (sign-off FF),0,0 (router),not read,not read,not written
+top-r22,2026-12-25,mending step with the drivers of slice inputs over the slew limit moved to SL and the slew buffer on the rerouted in_data[129] (TOP_ECO_MEND=1 TOP_ECO_MEND_INPUT_VT=1 TOP_ECO_MEND_REROUTED=1 TOP_ECO_FIRST_PASS=3; 22 nets; 6 threads; runs/top-r22.rst),mastic_cbuf,GDS; sign-off of slack; clocks; electrical; parasitics and routing; then the top (whole sign-off in runs/top-r22.rst),-5.5 (sign-off SS),-11.8 (sign-off SS),+1.7 (sign-off FF),0,0 (router),not read,not read,not written

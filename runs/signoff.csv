@@ -28,15 +28,15 @@ mastic_cbuf,bench_idle_start_ns,6956
 mastic_cbuf,bench_pool_read_cycles,7
 mastic_cbuf,bench_steady_end_ns,6936
 mastic_cbuf,bench_steady_start_ns,2232
-mastic_cbuf,cell_area_um2,9286.63
+mastic_cbuf,cell_area_um2,9286.75
 mastic_cbuf,core_area_um2,86253.9
 mastic_cbuf,die_area_um2,86528
 mastic_cbuf,excepted_endpoints,0
 mastic_cbuf,exceptions,2
-mastic_cbuf,hold_slack_ns,0.002098
+mastic_cbuf,hold_slack_ns,0.001695
 mastic_cbuf,period_ns,1.176
-mastic_cbuf,power_mw,358.852
-mastic_cbuf,setup_slack_ns,-0.006734
+mastic_cbuf,power_mw,358.853
+mastic_cbuf,setup_slack_ns,-0.005465
 mastic_cbuf,synth_cells,46494
 mastic_cbuf,timed_endpoints,58426
-mastic_cbuf,wire_length_um,885224
+mastic_cbuf,wire_length_um,885014

@@ -46,8 +46,8 @@ model: write_timing_model gives an output port the load of its net inside
 the block, and its delay tables are indexed by the driver's whole load, so
 a buffer at the top cannot take that load off.
 
-Decision: not taken as it stands; the next run (top-r21) adds buffers for
-the slice inputs and for the rerouted ``in_data[129]``.
+Decision: taken as the top, with the mending step on by default (4a6db46),
+and signed off whole (below). top-r22 replaced it (runs/top-r22.rst).
 
 Whole sign-off
 --------------

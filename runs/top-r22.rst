@@ -41,3 +41,32 @@ build/signoff/o-partial`` (signoff 1.6d):
   inputs (47 on the NE slice), worst 709 ps at the NE slice's
   ``rfl_seg[5]``, against 145 in top-r19. ``in_data[129]``'s loads and
   ``_69425_/Y`` pass.
+
+Decision: taken as the top. Both options went on by default (0e10915),
+top-r22's build was copied into the main build, and the top was signed off
+whole at 0e10915: ``signoff run signoff/mastic_cbuf.toml -j 6 --record``
+(signoff 1.6d).
+
+::
+
+  SIGNOFF OPEN mastic_cbuf (not signed off): 26 passed; open: drc, slack,
+  electrical; not applicable: frozen, antenna, rebuilt, faults, record
+  OPEN  electrical   slew/func/SS: 105 pins over; worst u_slice_ne/rfl_seg[5]
+                     0.7093 ns (at most 0.32); TT 67, FF 55
+  OPEN  slack        setup/func/SS: -0.005465 ns, crd_ready to _76941_/ENA;
+                     4 of 27749 endpoints miss, by 0.01178 ns in all
+  OPEN  drc          rule/M4.W.3: 448 (the tool: row)
+  PASS  routing      6 of 6;  PASS  clocks  16 of 16
+  PASS  mutants      29 of 30 (96.7%), control 19 of 20 (95%)
+  PASS  ir           VDD 1.347% (9.43 mV), VSS 1.180% (8.26 mV)
+  figures: setup_slack_ns=-0.005465 hold_slack_ns=0.001695
+           wire_length_um=8.8501e+05 cell_area_um2=9286.7
+
+Own checks on top-r22 (with slice-r8-eco), run beside the sign-off: ``make
+check-vt`` passes (SLVT 8.0% of 59,571 cells); ``make check-scan-shift``
+(20 chains, 40,611 flops) and ``make check-latency`` (pool read 4 to 7
+cycles, credit 3) pass, and their bad inputs fail; ``make
+check-nested-drc`` passes with 0 markers; ``make check-flat-timing``
+fails at setup -75.1 ps (SS, func: ``mem_bvalid`` into the spill engine),
+hold -2.2 ps (SS) and -15.9 ps (FF: NE slice outputs into overflow queue
+1). The layout picture is runs/top-r22-final.png.

@@ -12,28 +12,37 @@ clock sets quotas, tenants and the DRAM rings. The target is ASAP7 at 850 MHz
 in the SS corner, with the slice hardened once (`cbuf_slice`) and placed four
 times in the top level (`mastic_cbuf`).
 
-![Routed top level (top-r15), with the four slices as blocks](runs/top-r15-final.png)
+![Routed top level (top-r22), with the four slices as blocks](runs/top-r22-final.png)
 
 **Status: the slice is signed off, the top is not.** RTL freeze is declared
 at commit 902ac61, with the outline below (runs/rtl-freeze.rst). The slice
 on the frozen RTL (slice-r8, with the threshold-swap ECO of slice-r8-eco)
 passes the whole sign-off (SIGNOFF PASS, runs/slice-r8-eco.rst), rerun on
 its views with the supply pieces, and again at f9c4d30 with the current
-bench. The top on the frozen RTL is top-r15 (runs/top-r15.rst): top-r8b's
-detailed routes (runs/top-r8b.rst) repaired by the routed ECO in two passes
-and then threshold swaps chosen from the sign-off's timing of the second
-pass. Its whole sign-off (`signoff run signoff/mastic_cbuf.toml -j 6
---record`, runs/top-r15.rst) is SIGNOFF OPEN with 24 checks passing. Setup misses by 6.1 ps on
-3 endpoints and hold by 5.7 ps on 3, against 30.0 ps on 5 and 13.9 ps on 88
-for top-r8b; port skew now passes. Two clock pins are over the slew limit
-at 73.8 ps, two data pins at 478 ps, and the second pass's routing left two
-M2 spacing markers at a pool bank's edge. Every miss is in signoff/pending.
+bench. The top on the frozen RTL is top-r22 (runs/top-r22.rst): top-r8b's
+detailed routes (runs/top-r8b.rst) repaired by the routed ECO in two passes,
+threshold swaps chosen from the sign-off's timing of the second pass
+(top-r15, runs/top-r15.rst), and a mending step on the extracted routes
+(runs/top-r19.rst, runs/top-r22.rst). Its whole sign-off (`signoff run
+signoff/mastic_cbuf.toml -j 6 --record`, runs/top-r22.rst) is SIGNOFF OPEN
+with 26 checks passing; routing, clocks and hold pass. Setup misses by 5.5 ps
+on 4 endpoints, the paths from `crd_ready` through the NE slice's
+feedthrough to three clock gates' enables. 105 slice input pins are over
+the 320 ps slew limit, worst 709 ps. Every miss is in signoff/pending.
 The drc check's M4.W.3 markers come from a limitation of the sign-off
-command (see below). A mending step after the swaps is in the flow behind
-`TOP_ECO_MEND=1`, off by default: in its runs (top-r16 to top-r18,
-runs/top-r16.rst to runs/top-r18.rst, each signed off only in part) it
-cleared hold, the clock pin slew and, in top-r18, the router markers, but
-setup got worse and the slew misses moved to another net. Root buffers at the clock ports and larger clock buffers,
+command (see below).
+
+The slice input slew misses show only since the slices' timing models carry
+a slew limit. Written by write_timing_model, they carried none, so the top
+was placed, routed and signed off (top-r15) with no limit at the slices'
+pins; top-r15 had 142 such pins. The models now carry the standard cells'
+320 ps (flow/common/model_limits.tcl). top-r22 is still the top placed
+against the old models (top-r8b's placement and routes, and the routed ECO's two passes), with its
+mending step run on the new ones. `make` from a clean checkout places the
+top against the new models instead, which gives top-r20's placement and not
+top-r22: that top repairs these nets at placement but is 50.9 ps short of
+setup at global routing (runs/top-r20.rst), and has not been routed.
+Root buffers at the clock ports and larger clock buffers,
 tried as part of the second pass, broke hold when their nets were routed
 again (runs/top-r14.rst).
 Copies of far clock gates and moves of far flops to nearer leaves, tried at
@@ -53,27 +62,27 @@ Targets and results
 | stream throughput, lowest of eight directions | 1,000 flits per 1,000 cycles | 1,000 | signoff bench, `+test=workload`, slice-r8-eco sign-off |
 | pool read, request to egress pipeline | at most 9 cycles | 7 in the workload | same |
 | dequeue to credit message | at most 7 cycles | 3 | same |
-| testbench runs | all pass | every run passes at both levels (11 runs) | sign-off of the slice at f9c4d30 and of top-r15 |
-| mutants caught | 85% of 30, 70% of 20 in control logic | top 29 of 30 (96.7%), 19 of 20 (95%); slice 27 of 30 (90%), 17 of 20 (85%) | top-r15 sign-off; slice sign-off at f9c4d30 |
-| coverage | 90% of lines and branches | top 99.4% and 99.0%; slice 100% and 100% (through the top's bench) | top-r15 sign-off; slice sign-off at f9c4d30 |
+| testbench runs | all pass | every run passes at both levels (11 runs) | sign-off of the slice at f9c4d30 and of top-r19 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | top 29 of 30 (96.7%), 19 of 20 (95%); slice 27 of 30 (90%), 17 of 20 (85%) | top-r19 sign-off; slice sign-off at f9c4d30 |
+| coverage | 90% of lines and branches | top 99.4% and 99.0%; slice 100% and 100% (through the top's bench) | top-r19 sign-off; slice sign-off at f9c4d30 |
 | core clock, slice | 850 MHz at SS | setup +3.2 ps (feedthroughs), +12.6 ps (registers); hold +3.3 ps at FF | slice-r8-eco sign-off (runs/slice-r8-eco.rst) |
 | slice utilization, routed | 54% | 53.8% | slice-r8 (146 x 98 um) |
-| SLVT share | at most 32% per level | slice 6.5%, top 7.9% | `make check-vt` on slice-r8-eco and top-r15 |
+| SLVT share | at most 32% per level | slice 6.5%, top 8.0% | `make check-vt` on slice-r8-eco and top-r22 |
 | slice cells (plan) | about 21,000 | 33,641 placed | slice-r8 |
 | top cells (plan) | about 17,000 | 47,326 synthesized | `make top-synth`, commit 4a6768b |
 | channels between slices | at most 10 um | 7.8 um | top floorplan |
 | slice static IR drop | 0.6% per rail | 0.29% (VDD), 0.26% (VSS) | slice-r8-eco sign-off |
 | slice slew | 320 ps | worst 297 ps | slice-r8 sign-off |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | slice-r8-eco, rebuilt by `make signoff` at b948b8b (runs/rebuild-1.rst) |
-| top global and detailed routing | no overflow, no violation | 0 overflow; the routed ECO's second pass left 2 M2 spacing markers, and the sign-off's routing check fails on them | top-r15 sign-off (runs/top-r15.rst) |
-| top timing, sign-off | setup and hold met | setup -6.1 ps at SS (3 endpoints), hold -5.7 ps at FF (3); output setup met | top-r15 sign-off |
-| top utilization | none set | 59,565 cells, 9,286 um2 | top-r15 (`make check-vt`; sign-off figures) |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; routing, drc, slack, clocks and electrical are open, each with its row in signoff/pending | top-r15, whole sign-off with `--record` |
-| top static IR drop | 1.4% per rail | 1.35% (VDD, 9.4 mV), 1.18% (VSS, 8.3 mV) | top-r15 sign-off |
-| flat timing, both levels | setup and hold met | setup -73.3 ps, hold -6.0 ps (SS) and -24.4 ps (FF) | `make check-flat-timing` on top-r15 and slice-r8-eco |
+| top global and detailed routing | no overflow, no violation | 0 overflow, 0 router markers; the routing check passes | top-r22 sign-off (runs/top-r22.rst) |
+| top timing, sign-off | setup and hold met | setup -5.5 ps at SS (4 endpoints), hold +1.7 ps at FF; output setup met | top-r22 sign-off |
+| top utilization | none set | 59,571 cells, 9,287 um2 | top-r22 (`make check-vt`; sign-off figures) |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; drc, slack and electrical are open, each with its row in signoff/pending | top-r22, whole sign-off with `--record` (runs/top-r22.rst) |
+| top static IR drop | 1.4% per rail | 1.35% (VDD, 9.4 mV), 1.18% (VSS, 8.3 mV) | top-r22 sign-off |
+| flat timing, both levels | setup and hold met | setup -75.1 ps, hold -2.2 ps (SS) and -15.9 ps (FF) | `make check-flat-timing` on top-r22 and slice-r8-eco |
 | idle cell power | at most 15% of full load | 38.0% (21.53 mW idle), mostly the clock tree | `make check-idle-power` on top-r15 and slice-r8-eco |
-| latency bounds on the routed netlist | 9 and 7 cycles | pool read 4 to 7, credit 3 | `make check-latency` on top-r15 and slice-r8-eco |
-| scan shift through every chain | all chains shift | slice 4 chains, top 20 chains, 40,611 flops | `make check-scan-shift` on top-r15 and slice-r8-eco |
+| latency bounds on the routed netlist | 9 and 7 cycles | pool read 4 to 7, credit 3 | `make check-latency` on top-r22 and slice-r8-eco |
+| scan shift through every chain | all chains shift | slice 4 chains, top 20 chains, 40,611 flops | `make check-scan-shift` on top-r22 and slice-r8-eco |
 | four-state reset run | no unknown control output | passes (40 outputs, 16 clock gates) | `make check-xprop` at 9301d4d |
 
 Using it
@@ -98,7 +107,7 @@ Other targets:
 | target | what |
 |---|---|
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-abstract` | slice flow stages, with the ECO's threshold swaps (flow/cbuf_slice/eco.tcl) before fill, and its views (8 threads) |
-| `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-abstract` | top flow stages, with the routed ECO in two passes and its threshold swaps before fill (flow/mastic_cbuf/eco_route.tcl), and its views (6 threads); `TOP_ROUTED_ECO=0` runs top-r8b's threshold swaps alone (flow/mastic_cbuf/eco_swaps.tcl) |
+| `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-abstract` | top flow stages, with the routed ECO in two passes, its threshold swaps and the mending step before fill (flow/mastic_cbuf/eco_route.tcl, eco_mend.tcl), and its views (6 threads); `TOP_ECO_MEND=0` leaves out the mending step, and `TOP_ROUTED_ECO=0` runs top-r8b's threshold swaps alone (flow/mastic_cbuf/eco_swaps.tcl) |
 | `make signoff` | both levels from their sources to GDS, `signoff run` at each level, then the own checks |
 | `make views` | hand-off views of both levels in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make top-power-sources` | the top's feed points for the `[power]` table of its sign-off configuration |
@@ -127,49 +136,38 @@ Documents
 Open points
 -----------
 
-- The top (top-r15) misses setup by 6.1 ps at SS on 3 endpoints (overflow
-  queue 1's read index into the NW slice) and hold by 5.7 ps at FF on 3
-  (NE slice outputs wired straight to overflow queue 1 registers). It is
+- The top (top-r22) misses setup by 5.5 ps at SS on 4 endpoints, the
+  paths from `crd_ready` through the NE slice's feedthrough `ft_col_o[0]`
+  to three clock gates' enables and the credit register `crd_hold[0]`.
+  They have no L or R cell left. The clock gates' clock arrives about
+  170 ps before the register that the port budget counts from, and a buffer
+  after the slice's output only adds delay: the slice's model gives that
+  pin 28.3 fF, its wire across the slice (runs/top-r19.rst). It is
   top-r8b's routes repaired by the routed ECO (runs/top-r15.rst, and
   doc/floorplan_top.rst, section Routed ECO):
   - a first pass, as in top-r10 (runs/top-r10.rst);
   - a second pass on an extraction of the first pass's routes, which
     changes clock cells by threshold swaps only;
-  - threshold swaps chosen from the sign-off's timing of the second pass.
+  - threshold swaps chosen from the sign-off's timing of the second pass;
+  - the mending step (flow/mastic_cbuf/eco_mend.tcl, on by default since
+    top-r19): hold buffers at the D pins of registers fed straight from
+    slice outputs, a buffer halfway along a slice output net over the slew
+    limit or named by the router report, a move of two leaf clock buffers
+    to the centre of their sinks, resizing for setup, and the drivers of
+    slice inputs over the slew limit moved to SL.
 
-  The failing setup paths have no L or R cell left. The second pass's hold
-  repair put no buffer on the nets that slice outputs drive. One of its hold
-  buffers took a slice output net across pool bank 1 to 478 ps of slew.
-  Another, 0.65 um from that bank's east edge, left two M2 spacing markers
-  that its detailed routing did not clear in 64 iterations.
-
-  A mending step behind `TOP_ECO_MEND=1` (flow/mastic_cbuf/eco_mend.tcl,
-  off) works on the extracted routes after the swaps: a buffer for a slice
-  output net over the slew limit or on a short setup path, hold buffers at
-  the D pins of registers fed straight from slice outputs, a move of a leaf
-  clock buffer to the centre of its sinks, resizing for setup, and moves
-  (or, with `TOP_ECO_MEND_BLOCKAGE=1`, routing blockages) at the second
-  pass's markers. Sign-off of slack, clocks, electrical and routing on its
-  runs:
-  - top-r16 (runs/top-r16.rst): hold +1.4 ps at FF and the clocks check
-    pass; setup -6.7 ps on the paths from `crd_ready` to two clock gates,
-    which its timing had read as within margin on the flow's written
-    constraints; slew 503 ps with the buffer beside the slice's pin; the
-    same 2 M2 markers.
-  - top-r17 (runs/top-r17.rst), on the project's constraints: hold passes
-    and `in_data[152]` passes with its buffer halfway to the far load;
-    setup -30.7 ps, since the buffer put halfway on the setup path added
-    34 ps and left the slice most of its wire; the blockage cleared the M2
-    markers but left 1 M4 marker and 428 ps of slew on the rerouted net.
-
-  - top-r18 (runs/top-r18.rst), the setup buffer beside the pin and no
-    blockage: routing reaches 0 markers and the routing check passes; hold
-    and the clocks check pass; setup -33.8 ps, since the sign-off still reads 29.7 fF on the
-    slice's output with the buffer 2 um away, and the buffer adds 33 ps;
-    3 slew pins on the rerouted `in_data[129]`, worst 425 ps.
-
-  The step no longer buffers a slice output on a setup path (not run since),
-  and the blockage is off by default.
+  The mending step's runs (top-r16 to top-r22, runs/top-r16.rst to
+  runs/top-r22.rst) took hold, the clock pin slew and the router markers to
+  passing. Buffers on the slice output of the `crd_ready` paths made setup
+  worse (top-r17, top-r18), and buffers for the slice inputs (top-r21) left
+  fewer pins over the slew limit but worse ones, on routes that detoured
+  around the pool banks; both are out of the default flow.
+- 105 slice input pins are over the slew limit in top-r22 (see the status
+  above): the top was placed against slice models without a slew limit.
+  The fix is the top rebuilt against the models with the limit (top-r20),
+  whose setup at global routing must first be brought from -50.9 ps to
+  about zero: the logic on the `crd_ready` paths was placed further apart
+  there (runs/top-r20.rst).
 - The routed ECO touches clock nets only by threshold swaps. In top-r14 a
   root buffer at each clock port and larger clock buffers had their nets
   routed again without the tree's non-default rule. The port's net grew from
@@ -178,8 +176,9 @@ Open points
 - Detailed routing of top-r7, top-r8 and its rebuild stopped at two M2
   spacing markers at a pool bank's pin edge. The flow blocks that M3 track
   before detailed routing, and top-r8b passes the sign-off's routing check
-  (runs/top-r8b.rst). top-r15's two markers, at the same bank's east edge,
-  come from the routed ECO's second pass (see above).
+  (runs/top-r8b.rst). The routed ECO's second pass left two more at the
+  same bank's east edge (top-r15); since top-r18 the mending step's new
+  routes clear them (0 markers in top-r22).
 - The drc check at the top reports 448 M4.W.3 markers, all of them the
   slices' M4 via pads on the supply bars of the register files inside the
   slices. These macros are black boxes with no layout. The slice's own drc
@@ -189,11 +188,11 @@ Open points
   sign-off command, and `make check-nested-drc` stands in for it. It runs the
   flow deck's M4 rules (M4.W.1 to M4.W.3, M4.W.5, M4.S.1, M4.S.2) on a copy of
   the top GDS with the bars drawn, clipped to the macro's M4 blockage. It
-  gives 0 markers on top-r8 and on top-r15, and 20,416 M4.W.3 markers on
+  gives 0 markers on top-r8, top-r15, top-r19 and top-r22, and 20,416 M4.W.3 markers on
   top-r8's GDS as it is, which is its bad input. M4.S.3 to M4.S.5 are left out of it, since the
   routed top breaks them in thousands of places with or without the bars and
   the sign-off counts them as rules that stock blocks break too.
-- Top IR drop passes at 1.35% and 1.18% (top-r15). The slice's views give
+- Top IR drop passes at 1.35% and 1.18% (top-r15 to top-r22). The slice's views give
   the supply straps in 2 um pieces of the same metal
   (flow/common/supply_pieces.tcl), because the sign-off draws each slice's
   current at the middle of each pin rectangle, and one more M6 pair crosses
@@ -209,9 +208,9 @@ Open points
   pass on it, but the top's mutants reach 24 of 30 against the 85% bar, and
   it has not been taken through layout. An earlier version of it gave an
   estimate of 2.85% on the slice after its tree and the placed top.
-- Flat timing (top-r15, slice-r8-eco) misses setup by 73.3 ps (mem_bvalid
-  into the spill engine through the NW feedthrough) and hold by 24.4 ps at
-  FF (NE slice into overflow queue 1). The hold miss lies inside the slice's
+- Flat timing (top-r22, slice-r8-eco) misses setup by 75.1 ps (mem_bvalid
+  into the spill engine through the NW feedthrough) and hold by 15.9 ps at
+  FF (NE slice into overflow queue 1); top-r15 gave 73.3 and 24.4 ps. The hold miss lies inside the slice's
   view, so the top's sign-off does not see it.
 - The bus plan check fails on the slice's feedthroughs: 322 of 464 have
   less than 95% of their length on M6. The east slices' overflow queues
@@ -233,16 +232,17 @@ Open points
   feedthroughs in the synthesized netlist, and an early run made with the
   slice's views at hand reports them as untimed endpoints. The top's
   placement ties each at its port (constant_outputs.tcl).
-- Port skew at the top passes (top-r15). top-r8b had 9 port registers over
+- Port skew at the top passes (top-r15 to top-r22). top-r8b had 9 port registers over
   the 58.8 ps limit, up to 103.2 ps: `lane_valid[1]`, whose leaf net was
   routed over 208 um around the east pool bank, and 8 credit data registers
   78 um from their clock gate. The first ECO pass moved the far register to
   a nearer leaf and the credit gate to ICGx2 SL (64.5 ps in top-r10). The
   second pass moved the leaf buffer that clocks that gate to SL. Two clock
-  pins of the spill read data tree are still over 60 ps of slew at TT
-  (73.8 ps). Their drivers are SL, and a larger driver would route the
-  clock net again (top-r14). Moving the two leaf buffers to the centre of
-  their sinks, as the mending step does, passes the clocks check (top-r16).
+  pins of the spill read data tree were then over 60 ps of slew at TT
+  (73.8 ps in top-r15). Their drivers are SL, and a larger driver would
+  route the clock net again (top-r14). The mending step moves the two leaf
+  buffers to the centre of their sinks, and the clocks check passes
+  (top-r16, top-r19, top-r22).
 - The clock port drives its 30 fF net through the SDC's BUFx2 driving cell.
   The sign-off credits none of that pin's early and late spread as common
   path (51 ps on top-r10's worst setup path). A root buffer put at the port
