@@ -69,4 +69,7 @@ cycles, credit 3) pass, and their bad inputs fail; ``make
 check-nested-drc`` passes with 0 markers; ``make check-flat-timing``
 fails at setup -75.1 ps (SS, func: ``mem_bvalid`` into the spill engine),
 hold -2.2 ps (SS) and -15.9 ps (FF: NE slice outputs into overflow queue
-1). The layout picture is runs/top-r22-final.png.
+1); ``make check-idle-power`` fails at 38.01% (21.53 mW idle against
+56.64 mW steady); ``make check-bus-plan`` fails, 142 of 464 feedthroughs
+with at least 95% of their length on M6. The layout picture is
+runs/top-r22-final.png.

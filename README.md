@@ -80,7 +80,7 @@ Targets and results
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; drc, slack and electrical are open, each with its row in signoff/pending | top-r22, whole sign-off with `--record` (runs/top-r22.rst) |
 | top static IR drop | 1.4% per rail | 1.35% (VDD, 9.4 mV), 1.18% (VSS, 8.3 mV) | top-r22 sign-off |
 | flat timing, both levels | setup and hold met | setup -75.1 ps, hold -2.2 ps (SS) and -15.9 ps (FF) | `make check-flat-timing` on top-r22 and slice-r8-eco |
-| idle cell power | at most 15% of full load | 38.0% (21.53 mW idle), mostly the clock tree | `make check-idle-power` on top-r15 and slice-r8-eco |
+| idle cell power | at most 15% of full load | 38.0% (21.53 mW idle), mostly the clock tree | `make check-idle-power` on top-r22 and slice-r8-eco |
 | latency bounds on the routed netlist | 9 and 7 cycles | pool read 4 to 7, credit 3 | `make check-latency` on top-r22 and slice-r8-eco |
 | scan shift through every chain | all chains shift | slice 4 chains, top 20 chains, 40,611 flops | `make check-scan-shift` on top-r22 and slice-r8-eco |
 | four-state reset run | no unknown control output | passes (40 outputs, 16 clock gates) | `make check-xprop` at 9301d4d |
@@ -200,7 +200,7 @@ Open points
   describes the straps. The drop along a strap between crossings is left
   out of the figure (under 1 mV by a hand estimate), and VDD's margin is
   thin.
-- Idle power is 38.0% of full load against 15% (top-r15). doc/idle_power.rst
+- Idle power is 38.0% of full load against 15% (top-r15 to top-r22). doc/idle_power.rst
   breaks it down and plans the fix: the reset in every register enable, a
   gate at each slice's clock root and gates for the column's units. The
   prototype is kept as a patch on the frozen design (eco/idle_power.patch),
