@@ -150,9 +150,10 @@ channel. A message on ``crd_data`` carries up to four events, one in each lane:
      - slice 3 (SE)
 
 ``crd_valid`` is high when some lane is valid, and the message is taken when
-``crd_ready`` is high. Each event appears in exactly one message, and the events
-of one slice appear in the order of its dequeues. With ``crd_ready`` high, the
-message that carries a dequeue's event is on the port 3 cycles after the
+``crd_ready`` is high. ``crd_valid`` and ``crd_data`` hold until the message is
+taken. Each event appears in exactly one message, and the events of one slice
+appear in the order of its dequeues. With ``crd_ready`` high, the message that
+carries a dequeue's event is taken at the third ``clk`` edge after the
 dequeue's handshake. The bound of 7 cycles holds for every dequeue before which
 ``crd_ready`` has been high for at least 32 cycles, and which stays high until
 its message is taken. After a stall the aggregator stops the slices' egress
@@ -165,6 +166,9 @@ Memory port
 The spill engine writes and reads the channels' DRAM rings. The ring of
 block-wide channel g (g = 16 N + c for channel c of slice N) starts at
 ``RING_BASE + g * 2^(RING_LOG2 + 5)`` and holds ``2^RING_LOG2`` flits of 32 bytes.
+The first flit of a spill episode, spilled while its channel has no spilled
+flit outstanding, is written to the ring's first slot, and each later flit to
+the next slot, wrapping at the end.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +202,8 @@ returned. The memory router is reset with the region.
 AXI4-Lite slave
 ---------------
 
-The slave handles one transaction at a time. When a write (AW and W both valid)
+The slave takes AW, W and AR whenever it holds no request of that kind, and
+handles the transactions one at a time. When a write (AW and W both valid)
 and a read are both pending, the write goes first. Each write completes with
 its B response before the next transaction starts, so a read after a write to
 the same address returns the written value. AW and W may arrive in any order.
@@ -228,9 +233,10 @@ Registers
    * - 0x0004
      - ``STATUS``
      - RO, W1C
-     - 0
+     - 0x80
      - bits 7 to 0 free pool segments (RO), bit 8 ``WERR`` and bit 9
-       ``RERR`` (write 1 to clear)
+       ``RERR`` (write 1 to clear). An error in the cycle of a clear leaves
+       its bit set.
    * - 0x0008
      - ``RING_BASE_LO``
      - RW
@@ -268,18 +274,23 @@ Registers
      - ``CH_CFG[N][c]``
      - RW
      - 0
-     - bits 6 to 0 ``LQUOTA`` (local segments, at most 64), bits 10 to 8
-       ``TENANT``
+     - bits 6 to 0 ``LQUOTA`` (local segments, values above 64 act as 64),
+       bits 10 to 8 ``TENANT``
    * - 0x1004 + 0x200 N + 8 c
      - ``CH_STATUS[N][c]``
      - RO
      - 0
-     - bits 9 to 0 readable flits in bank and pool, bits 13 to 12 mode
-       (0 local, 1 pool, 2 spill), bits 31 to 16 flits in DRAM
+     - bits 9 to 0 readable flits in bank and pool that egress has not
+       read yet, bits 13 to 12 mode (0 local, 1 pool, 2 spill), bits 31 to
+       16 flits spilled and not yet refilled
 
 A change of ``LQUOTA``, ``TENANT`` or ``TENANT_QUOTA`` applies to later
 allocations only. A segment is charged to the tenant that held the channel when
-the segment was allocated, and released from that tenant's count.
+the segment was allocated, and released from that tenant's count. A refill
+reserve segment in use is not free and is charged to no tenant.
+
+Software changes ``RING_BASE_LO``, ``RING_BASE_HI`` and ``RING_CFG`` only while
+no channel has a spilled flit, and keeps the 64 rings below address 2^40.
 
 Resets
 ------
@@ -303,7 +314,8 @@ Resets
        answered is answered with SLVERR once ``rst_n`` is released.
    * - ``rst_axil_n``
      - Resets the AXI4-Lite handshake only. A transaction in progress is
-       dropped without a response, and the registers keep their values. The
+       dropped without a response, and the registers keep their values. A
+       write whose AW and W were both taken may have been applied. The
        AXI4-Lite readies and valids are low while it is asserted. Fabric,
        memory and credit traffic go on.
 
@@ -314,8 +326,9 @@ request.
 
 Integration rules:
 
-* The region's reset controller changes ``rst_n`` only at ``clk`` edges that are
-  also ``clk_axil`` edges.
+* The region's reset controller changes ``rst_n`` in the ``clk`` cycle before a
+  ``clk_axil`` edge, so that both clocks first sample each change at the same
+  edge.
 * The memory router and the producers' credit counters are reset with the
   region, since flits in the block and in DRAM are lost.
 

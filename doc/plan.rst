@@ -79,9 +79,9 @@ uses a synchronous reset, since the ASAP7 scan flops have no asynchronous one.
   half a core period of extra time.
 * ``rst_axil_n`` resets the AXI4-Lite handshake alone. Traffic continues, and
   the registers keep their values.
-* The region's reset controller changes ``rst_n`` only at ``clk`` edges that are
-  also ``clk_axil`` edges. The lite side therefore sees a core reset at the same
-  edge as the core.
+* The region's reset controller times ``rst_n`` by the integration rule in the
+  interface specification (section Resets), so the lite side sees a core reset
+  at the same edge as the core.
 * The memory router and the producers' credit counters are reset with the
   region.
 

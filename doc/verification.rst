@@ -36,11 +36,9 @@ the design we have:
   gaps between R beats, and SLVERR on B or R at a set rate.
 
 The clocks come from one process. ``clk_axil`` toggles on every rising edge of
-``clk``, so its rising edges fall on every other ``clk`` edge. The bench changes
-``rst_n`` in the ``clk`` cycle before a ``clk_axil`` edge, so that the core and
-the AXI4-Lite side both see the change first at that edge. This is how we read
-the integration rule in the interface specification, section Resets, which asks
-that the lite side see a core reset at the same edge as the core.
+``clk``, so its rising edges fall on every other ``clk`` edge. The bench drives
+``rst_n`` by the integration rule in the interface specification, section
+Resets.
 
 Tasks change design inputs a quarter period after a clock edge. Verilator runs
 a non-blocking assignment made in a task before the design's flip-flops sample,
@@ -317,16 +315,8 @@ Where the specification leaves a choice, the bench takes the reading below.
 * "The first cycle after a reset ends" is the cycle after the first edge that
   samples the reset high. A request offered in that cycle must be taken at the
   next ``clk_axil`` edge.
-* ``STATUS`` reads 128 free segments after ``rst_n``, although its reset column
-  says 0, because its bits 7 to 0 count free pool segments.
 * A register field reads back the value in use, so ``RING_LOG2`` reads the held
   value, and bits outside the listed fields read 0.
-* The readable count in ``CH_STATUS`` does not include flits whose read egress
-  has issued, so it may drop by up to 12 while an output is stalled.
-* A ring may start again at slot 0 when it holds no flits, and starts at slot 0
-  after ``rst_n``.
-* The credit message holds ``crd_valid`` and ``crd_data`` until ``crd_ready``, as
-  on any valid/ready port.
 * The AXI4-Lite valids are low in every cycle that ends with ``rst_n`` low. A
   response that was held through a core reset may be taken at the first edge
   that samples ``rst_n`` high, because ``rst_n`` cuts the valids directly
