@@ -127,8 +127,9 @@ Findings of the first review
      - A core reset reaches the AXI4-Lite side one core cycle late, so a write
        can be accepted into registers in reset and a response is lost.
      - moderate
-     - ``rst_n`` changes only at ``clk_axil`` edges (integration rule), readies
-       are low under either reset, a pending request is answered with SLVERR.
+     - ``rst_n`` changes in the ``clk`` cycle before a ``clk_axil`` edge
+       (integration rule), readies are low under either reset, a pending
+       request is answered with SLVERR.
      - bench ``reset_core``
 
 Second set of cases
