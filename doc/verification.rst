@@ -315,8 +315,8 @@ Where the specification leaves a choice, the bench takes the reading below.
 * "The first cycle after a reset ends" is the cycle after the first edge that
   samples the reset high. A request offered in that cycle must be taken at the
   next ``clk_axil`` edge.
-* A register field reads back the value in use, so ``RING_LOG2`` reads the held
-  value, and bits outside the listed fields read 0.
+* ``RING_LOG2`` reads back the held value and ``LQUOTA`` the value written,
+  and bits outside the listed fields read 0.
 * The AXI4-Lite valids are low in every cycle that ends with ``rst_n`` low. A
   response that was held through a core reset may be taken at the first edge
   that samples ``rst_n`` high, because ``rst_n`` cuts the valids directly
