@@ -78,7 +78,9 @@ uses a synchronous reset, since the ASAP7 scan flops have no asynchronous one.
   readies and valids are cut by both resets directly, since that port has
   half a core period of extra time.
 * ``rst_axil_n`` resets the AXI4-Lite handshake alone. Traffic continues, and
-  the registers keep their values.
+  the registers keep their values. A request that the lite side has already
+  passed to the register block is finished there and its answer dropped. The
+  next transaction starts after it.
 * The region's reset controller changes ``rst_n`` only at ``clk`` edges that are
   also ``clk_axil`` edges. The lite side therefore sees a core reset at the same
   edge as the core.

@@ -83,10 +83,10 @@ module cbuf_lite
   assign b_done = axil_bvalid & axil_bready;
   assign r_done = axil_rvalid & axil_rready;
 
-  // A new transaction waits until the core has dropped its last acknowledge.
-  // A write with both halves goes ahead of a read.
-  assign start_write = !busy & !ack_valid & rst_n & aw_held & w_held;
-  assign start_read = !busy & !ack_valid & rst_n & ar_held & !(aw_held & w_held);
+  // A new transaction waits until the core has finished the last request and
+  // dropped its acknowledge. A write with both halves goes ahead of a read.
+  assign start_write = live & !busy & !req_valid & !ack_valid & aw_held & w_held;
+  assign start_read = live & !busy & !req_valid & !ack_valid & ar_held & !(aw_held & w_held);
 
   // CAPTURE
   always_ff @(posedge clk_axil) begin
@@ -126,14 +126,29 @@ module cbuf_lite
     end
   end
 
-  // REQUEST AND RESPONSE
+  // REQUEST
+  // rst_axil_n leaves the request to the core alone, since the register block
+  // finishes every access that it has started. The next transaction waits for
+  // that acknowledge, and busy is clear by then, so the answer is dropped.
+  always_ff @(posedge clk_axil) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+    end else if (start_write) begin
+      req_valid <= !write_lost;
+    end else if (start_read) begin
+      req_valid <= !read_lost;
+    end else if (ack_valid) begin
+      req_valid <= 1'b0;
+    end
+  end
+
+  // RESPONSE
   // A transaction that was taken before a core reset is answered with SLVERR
   // and never reaches the registers.
   always_ff @(posedge clk_axil) begin
     if (!rst_axil_n) begin
       busy <= 1'b0;
       busy_write <= 1'b0;
-      req_valid <= 1'b0;
       bvalid_q <= 1'b0;
       rvalid_q <= 1'b0;
       write_lost <= 1'b0;
@@ -151,15 +166,12 @@ module cbuf_lite
       if (start_write) begin
         busy <= 1'b1;
         busy_write <= 1'b1;
-        req_valid <= !write_lost;
         bvalid_q <= write_lost;
       end else if (start_read) begin
         busy <= 1'b1;
         busy_write <= 1'b0;
-        req_valid <= !read_lost;
         rvalid_q <= read_lost;
-      end else if (req_valid & (!rst_n | ack_valid)) begin
-        req_valid <= 1'b0;
+      end else if (busy & req_valid & (!rst_n | ack_valid)) begin
         bvalid_q <= busy_write;
         rvalid_q <= !busy_write;
       end else if (b_done | r_done) begin
