@@ -252,8 +252,12 @@ Registers
      - RO
      - 0
      - bits 7 to 0: longest pool read since ``rst_n``, in cycles from the
-       cycle the column takes the slice's request to the cycle the data is in
-       the slice's egress input register
+       slice's request to its data. Cycle 0 of a read is the first cycle in
+       which the slice holds it in its request buffer (the cycle after egress
+       issues it), and the read counts N when its data is loaded into the
+       slice's egress input register at the end of cycle N. Cycles in which
+       the read waits in the slice for the column count, and a read that
+       never waits counts 4
    * - 0x0100 + 4 t
      - ``TENANT_QUOTA[t]``
      - RW

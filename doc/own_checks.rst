@@ -66,10 +66,12 @@ the bus plan asks.
      - both ``6_final.v``
    * - latencies
      - ``check-latency``
-     - pool read 9 cycles, credit 7 cycles
+     - pool read 9 cycles from the slice's request, credit 7 cycles
      - ``POOL_LAT_MAX`` 4 with one slice reading and 7 with four, credit 3
        cycles in every slice, pool read at the slice pins 4 to 7 cycles, each
-       equal to the RTL (pass)
+       equal to the RTL (pass). These pool figures count from the column's
+       take of the request, as the RTL of these netlists does. The check has
+       not run on routed netlists that count from the request.
      - both ``6_final.v``
    * - flat timing
      - ``check-flat-timing``

@@ -178,10 +178,10 @@ The request station resolves a two-step hop with one lookup in the grant
 cycle. It remembers the last two links that it followed for its slice, and a
 two-step hop from a remembered segment becomes a hop from the segment that the
 link names. On a miss the station spends one cycle following the first link
-before it asks for a bank, which makes a worst case of 9 cycles, within the
-bound. A remembered link cannot be stale: every read of the segment after S
-writes S's entry again, two-step hops from S come only after such reads, and S
-stays held until they have returned.
+before it asks for a bank, which adds one cycle to the read's latency. A
+remembered link cannot be stale: every read of the segment after S writes S's
+entry again, two-step hops from S come only after such reads, and S stays held
+until they have returned.
 
 A hop of either kind is issued only for a readable flit, and a flit becomes
 readable only after its segment was linked, so the link that a hop reads is
@@ -296,10 +296,10 @@ Pool read latency, from the slice's request to data in its egress pipeline:
      - what
    * - 0
      - slice, inner edge
-     - request register (``prd_req_*``), taken by the column
+     - request buffer (``prd_req_*``), taken into the request station
    * - 1
      - column, at the slice's edge
-     - request station, arbitration and hop lookup, macro address
+     - arbitration and hop lookup, macro address
    * - 2
      - column, bank
      - macro read, read-data register beside the bank
@@ -310,21 +310,35 @@ Pool read latency, from the slice's request to data in its egress pipeline:
      - slice
      - egress input register
 
-Each row names the register that is loaded at the end of its cycle. Cycle 0 is
-the cycle in which the column takes the request from the slice's request
-register. The column holds at most one read of each slice in its
-request station, and takes the next one in the cycle in which the station's
-read is granted, so a slice still streams one read a cycle. A taken read waits
-only for the other three slices and one write, at most four cycles. With four
-cycles of waiting the worst case is 8, or 9 for a two-step hop whose link the
-station does not remember, within the bound of 9. The request
-station keeps the arbitration off the wire from the slice's register: without
-it the arbitration and the hop lookup would have to run across the column in
-the slice's cycle. A
-request that the column has not taken yet is back-pressure, like an output
-that is not ready. The slice measures every pool read from the cycle its request
-is taken to the cycle its data is in the egress input register, and keeps the
-largest value in ``POOL_LAT_MAX``.
+Each row names the register that is loaded at the end of its cycle, for a read
+that never waits. Cycle 0 is the first cycle in which the read is in the
+slice's request buffer, the cycle after egress issues it. The slice measures
+every pool read from its cycle 0 to the cycle at whose end its data is loaded
+into the egress input register, and keeps the largest value in
+``POOL_LAT_MAX``.
+
+The column holds at most one read of each slice in its request station, and
+takes the next one in the cycle in which the station's read is granted, so a
+slice still streams one read a cycle. The request station keeps the
+arbitration off the wire from the slice's register: without it the arbitration
+and the hop lookup would have to run across the column in the slice's cycle.
+
+* A read that the station takes in its cycle 0 waits only for the other three
+  slices and one write, at most four cycles. Its worst case is 8 cycles, or 9
+  for a two-step hop whose link the station does not remember.
+* A read that egress issues while an earlier read of its slice waits for a
+  bank stays in the request buffer, which holds two reads, until the station
+  takes it. Those cycles count. Behind two such reads the worst case is 19
+  cycles: three reads in a row that each follow a link and then wait four
+  cycles.
+
+The specification's bound of 9 cycles is therefore not met when slices
+contend for a bank. The testbench reads ``POOL_LAT_MAX`` 16 at the end of its
+``+test=pool`` and ``+test=regs`` runs, and 9 at the end of ``+test=workload``.
+Egress cannot keep a read back until the station is free, because the station
+frees on the grant of the same cycle, which comes from the arbitration in the
+column. A slice that streams issues its next read before that grant is
+known.
 
 Credit path
 ~~~~~~~~~~~

@@ -82,12 +82,10 @@ module cbuf_pool_read
   );
 
   // OUTSTANDING READS
-  // One entry per read from its issue to its response, oldest first. The
-  // column takes the requests in the same order, so a third pointer marks the
-  // entry of the next request to be taken. The age counts from that handshake.
-  logic                         request_taken;
+  // One entry per read from its issue to its response, oldest first. The age
+  // is 0 in the first cycle the read is in the request buffer, so the wait
+  // there counts as well as the wait in the column.
   logic [DEPTH-1:0]             entry_valid;
-  logic [DEPTH-1:0]             entry_taken;
   logic [DEPTH-1:0][CH_W-1:0]   entry_channel;
   logic [DEPTH-1:0][PSEG_W-1:0] entry_seg;
   logic [DEPTH-1:0]             entry_first;
@@ -97,7 +95,6 @@ module cbuf_pool_read
   logic [DEPTH-1:0][7:0]        entry_age;
   logic [DEPTH-1:0]             rd_sel;      // one-hot
   logic [DEPTH-1:0]             wr_sel;      // one-hot
-  logic [DEPTH-1:0]             take_sel;    // one-hot
   logic [COUNT_W-1:0]           count;
   logic [COUNT_W-1:0]           flagged;     // outstanding reads that release a segment
   logic [1:0]                   head_word;
@@ -131,12 +128,9 @@ module cbuf_pool_read
     end
   end
 
-  assign request_taken = prd_req_valid && prd_req_ready;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
-      entry_taken <= '0;
       entry_ahead <= '0;
       entry_age <= '0;
     end else begin
@@ -149,14 +143,10 @@ module cbuf_pool_read
 
         if (issue && wr_sel[i]) begin
           entry_valid[i] <= 1'b1;
-          entry_taken[i] <= 1'b0;
-          entry_age[i] <= '0;
-        end else if (request_taken && take_sel[i]) begin
-          entry_taken[i] <= 1'b1;
           entry_age[i] <= '0;
         end else if (prd_rsp_valid && rd_sel[i]) begin
           entry_valid[i] <= 1'b0;
-        end else if (entry_taken[i] && entry_age[i] != 8'hff) begin
+        end else if (entry_valid[i] && entry_age[i] != 8'hff) begin
           entry_age[i] <= entry_age[i] + 8'd1;
         end
       end
@@ -167,7 +157,6 @@ module cbuf_pool_read
     if (!rst_n) begin
       rd_sel <= DEPTH'(1);
       wr_sel <= DEPTH'(1);
-      take_sel <= DEPTH'(1);
       count <= '0;
       flagged <= '0;
     end else begin
@@ -176,9 +165,6 @@ module cbuf_pool_read
       end
       if (issue) begin
         wr_sel <= {wr_sel[DEPTH-2:0], wr_sel[DEPTH-1]};
-      end
-      if (request_taken) begin
-        take_sel <= {take_sel[DEPTH-2:0], take_sel[DEPTH-1]};
       end
       count <= count + COUNT_W'(issue) - COUNT_W'(prd_rsp_valid);
       flagged <= flagged + COUNT_W'(issue && issue_first) - COUNT_W'(prd_rsp_valid && head_first);
@@ -239,18 +225,14 @@ module cbuf_pool_read
   end
 
   // LATENCY MONITOR
-  // The age is 0 in the cycle after the handshake, and the response enters
-  // the input register at the end of the cycle in which it is on the port,
-  // so a read answered without waiting counts 4.
-  logic [7:0] latency;
-
-  assign latency = (head_age == 8'hff) ? 8'hff : head_age + 8'd1;
-
+  // The response enters the input register at the end of the cycle in which
+  // it is on the port, so the age in that cycle is the latency. A read that
+  // never waits counts 4.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pool_lat_max <= '0;
-    end else if (prd_rsp_valid && latency > pool_lat_max) begin
-      pool_lat_max <= latency;
+    end else if (prd_rsp_valid && head_age > pool_lat_max) begin
+      pool_lat_max <= head_age;
     end
   end
 
@@ -337,6 +319,31 @@ module cbuf_pool_read
                       (SUM_W'(release_count) + SUM_W'(flagged) + SUM_W'(2) <= SUM_W'(RELEASE_DEPTH));
 
 `ifndef SYNTHESIS
+  // Requests taken by the column, in issue order
+  logic             request_taken;
+  logic [DEPTH-1:0] entry_taken;
+  logic [DEPTH-1:0] take_sel;      // one-hot
+
+  assign request_taken = prd_req_valid && prd_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_taken <= '0;
+      take_sel <= DEPTH'(1);
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (issue && wr_sel[i]) begin
+          entry_taken[i] <= 1'b0;
+        end else if (request_taken && take_sel[i]) begin
+          entry_taken[i] <= 1'b1;
+        end
+      end
+      if (request_taken) begin
+        take_sel <= {take_sel[DEPTH-2:0], take_sel[DEPTH-1]};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(prd_rsp_valid && count == '0));

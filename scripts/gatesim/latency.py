@@ -79,7 +79,7 @@ def main():
     failures = []
     print(f"credit: cycles from dequeue to message with crd_ready high, the specification's {CREDIT_CYCLES} "
           f"(bound {CREDIT_BOUND})")
-    print(f"pool read: cycles from request taken to response loaded, bound {POOL_BOUND}")
+    print(f"pool read: cycles from request offered to response loaded, bound {POOL_BOUND}")
     print(f"{'figure':<40}{'netlist':>9}{'RTL':>7}{'limit':>7}  result")
     for label in list(reference) + [label for label in netlist if label not in reference]:
         measured = netlist.get(label)

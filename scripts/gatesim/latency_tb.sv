@@ -184,9 +184,14 @@ module gatesim_latency_tb;
   );
 
   // POOL READ PINS OF THE SLICES
+  logic [SLICES-1:0] read_offered;
   logic [SLICES-1:0] read_taken;
   logic [SLICES-1:0] read_answered;
 
+  assign read_offered[0] = dut.u_slice_nw.prd_req_valid;
+  assign read_offered[1] = dut.u_slice_ne.prd_req_valid;
+  assign read_offered[2] = dut.u_slice_sw.prd_req_valid;
+  assign read_offered[3] = dut.u_slice_se.prd_req_valid;
   assign read_taken[0] = dut.u_slice_nw.prd_req_valid & dut.u_slice_nw.prd_req_ready;
   assign read_taken[1] = dut.u_slice_ne.prd_req_valid & dut.u_slice_ne.prd_req_ready;
   assign read_taken[2] = dut.u_slice_sw.prd_req_valid & dut.u_slice_sw.prd_req_ready;
@@ -383,9 +388,11 @@ module gatesim_latency_tb;
   end
 
   // POOL READS AT THE SLICE PINS
-  // From the edge that takes a request to the edge that loads its response
-  // into the slice, in request order.
+  // Cycles from the first cycle a request is offered on the pins to the one
+  // at whose end its response is loaded into the slice, in request order. A
+  // request that the column leaves waiting counts from its first cycle.
   longint requests [SLICES][$];
+  logic [SLICES-1:0] read_waiting;
   int read_min [SLICES];
   int read_max [SLICES];
   int read_count [SLICES];
@@ -404,9 +411,12 @@ module gatesim_latency_tb;
             read_count[slice]++;
           end
         end
-        if (read_taken[slice])
+        if (read_offered[slice] && !read_waiting[slice])
           requests[slice].push_back(cycle + 1);
+        read_waiting[slice] = read_offered[slice] && !read_taken[slice];
       end
+    end else begin
+      read_waiting = '0;
     end
   end
 
