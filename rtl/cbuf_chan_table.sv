@@ -77,6 +77,7 @@ module cbuf_chan_table
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                                cfg_rvalid,
   output logic [31:0]                         cfg_rdata,
+  input  logic [3:0]                          cfg_ring_log2,   // held to 4 to 12
 
   // STATE
   output mode_t [CHANNELS-1:0]                mode,
@@ -99,6 +100,7 @@ module cbuf_chan_table
   output logic [CHANNELS-1:0]                 read_two,
   output logic [CHANNELS-1:0]                 read_three,
   output logic [CHANNELS-1:0]                 spill_zero,
+  output logic [CHANNELS-1:0]                 spill_wait,      // a spilled flit waits at the input
   output logic [CHANNELS-1:0]                 pool_tail_read   // every flit of the pool tail was read
 );
 
@@ -141,8 +143,8 @@ module cbuf_chan_table
   //    add up. Egress takes its flit off one cycle after the issue, which
   //    keeps the pool response port out of the count's update path.
   //  - Ingress and refill change the spill count. The steps add up, and the
-  //    channel leaves SPILL only when the sum is zero and the refilled tail
-  //    is full.
+  //    channel leaves SPILL for POOL only when the sum is zero, the refilled
+  //    tail is full and the local quota has no room.
   //  - A release of the pool tail meets a refill append into a new segment.
   //    The append starts a new pool part.
   //  - Egress issue and a hop resolution write the pool head. Egress has
@@ -222,7 +224,7 @@ module cbuf_chan_table
       retire1_hit[i] = retire1_valid && (retire1_channel == CH_W'(i));
       refill_hit[i] = refill_sel[i];
       refill_leave[i] = refill_hit[i] && (refill_spill == SPILL_W'(1)) && (refill_word_q == 2'd3) &&
-                        !(ingress_sel[i] && ingress_spill);
+                        !(ingress_sel[i] && ingress_spill) && !local_room[i];
       resolve_hit[i] = resolve_valid && (resolve_channel == CH_W'(i)) &&
                     (pool_head_base[i] == resolve_from) && (pool_head_hop[i] != 2'd0);
       release_hit[i] = release_sel[i];
@@ -422,6 +424,36 @@ module cbuf_chan_table
   always_comb begin
     for (int i = 0; i < CHANNELS; i++) begin
       spill_zero[i] = (spill[i] == '0);
+    end
+  end
+
+  // SPILL WAIT
+  // The spill count covers every flit on its way to, in or back from the
+  // ring, so a flit spilled below the ring size always finds a free slot and
+  // never waits in the shared overflow path. A channel in SPILL whose local
+  // quota has room again stops spilling until its pool and DRAM parts have
+  // drained and it is back in LOCAL.
+  logic [SPILL_W-5:0] ring_high;             // count bits at or above the ring size
+  logic [SPILL_W-5:0] ring_high_next;
+
+  always_comb begin
+    for (int b = 0; b < SPILL_W - 4; b++) begin
+      ring_high_next[b] = (4 + b) >= int'(cfg_ring_log2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_high <= '1;
+    end else if (ring_high != ring_high_next) begin
+      ring_high <= ring_high_next;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < CHANNELS; i++) begin
+      spill_wait[i] = ((spill[i][SPILL_W-1:4] & ring_high) != '0) ||
+                      (mode[i] == MODE_SPILL && local_room[i]);
     end
   end
 

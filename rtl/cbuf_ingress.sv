@@ -23,6 +23,7 @@ module cbuf_ingress
   input  logic [CHANNELS-1:0][PSEG_W-1:0]   pool_tail_seg,
   input  logic [CHANNELS-1:0][1:0]          pool_tail_word,
   input  logic [CHANNELS-1:0]               spill_zero,
+  input  logic [CHANNELS-1:0]               spill_wait,
 
   // TAILS RELEASED IN THIS CYCLE
   input  logic                              release_tail,
@@ -152,7 +153,7 @@ module cbuf_ingress
   // CHANNEL OF THE HEAD FLIT
   // The fields are selected by AND-OR with a one-hot channel, which maps to
   // far fewer cells than an index multiplexer.
-  localparam int VIEW_W = 2 + TENANT_W + 1 + 1 + LSEG_W + 2 + 1 + PSEG_W + 2 + 1;
+  localparam int VIEW_W = 2 + TENANT_W + 1 + 1 + LSEG_W + 2 + 1 + PSEG_W + 2 + 1 + 1;
 
   logic [CHANNELS-1:0]             head_sel;
   logic [CHANNELS-1:0][VIEW_W-1:0] view;
@@ -161,6 +162,7 @@ module cbuf_ingress
   logic [TENANT_W-1:0]             head_tenant;
   logic                            head_local_room;
   logic                            head_spill_zero;
+  logic                            head_spill_wait;
 
   always_comb begin
     head_sel = '0;
@@ -169,14 +171,14 @@ module cbuf_ingress
     for (int i = 0; i < CHANNELS; i++) begin
       view[i] = {mode[i], tenant[i], local_room[i], local_held[i], local_tail_seg[i],
                  local_tail_word[i], pool_held[i], pool_tail_seg[i], pool_tail_word[i],
-                 spill_zero[i]};
+                 spill_zero[i], spill_wait[i]};
       head_view = head_view | (view[i] & {VIEW_W{head_sel[i]}});
     end
   end
 
   assign {head_mode_bits, head_tenant, head_local_room, head_local_held, head_local_tail_seg,
           head_local_tail_word, head_pool_held, head_pool_tail_seg, head_pool_tail_word,
-          head_spill_zero} = head_view;
+          head_spill_zero, head_spill_wait} = head_view;
   assign head_mode = mode_t'(head_mode_bits);
 
   // DESTINATION
@@ -215,7 +217,7 @@ module cbuf_ingress
 
   assign take = head_valid && ((to_bank && retire_room) ||
                                (to_pool && retire_room && ovf_room) ||
-                               (to_spill && ovf_room));
+                               (to_spill && ovf_room && !head_spill_wait));
 
   // CHANNEL TABLE UPDATES
   assign ingress_head = head_sel;

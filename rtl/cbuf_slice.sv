@@ -79,6 +79,7 @@ module cbuf_slice
   output logic                   cfg_rvalid,
   output logic [31:0]            cfg_rdata,
   output logic [7:0]             pool_lat_max,
+  input  logic [3:0]             cfg_ring_log2,
 
   // FEEDTHROUGHS
   input  logic [FT_EDGE_W-1:0]   ft_edge_i,
@@ -108,6 +109,7 @@ module cbuf_slice
   logic [CHANNELS-1:0]               read_two;
   logic [CHANNELS-1:0]               read_three;
   logic [CHANNELS-1:0]               spill_zero;
+  logic [CHANNELS-1:0]               spill_wait;
   logic [CHANNELS-1:0]               pool_tail_read;
 
   // INGRESS UPDATES
@@ -201,6 +203,7 @@ module cbuf_slice
     .pool_tail_seg             (pool_tail_seg),
     .pool_tail_word            (pool_tail_word),
     .spill_zero                (spill_zero),
+    .spill_wait                (spill_wait),
     .release_tail             (release_tail),
     .release_channel          (release_channel),
     .drain_valid               (drain_valid),
@@ -324,6 +327,7 @@ module cbuf_slice
     .cfg_wdata    (cfg_wdata),
     .cfg_rvalid   (cfg_rvalid),
     .cfg_rdata    (cfg_rdata),
+    .cfg_ring_log2 (cfg_ring_log2),
     .mode         (mode),
     .tenant       (tenant),
     .local_room        (local_room),
@@ -344,6 +348,7 @@ module cbuf_slice
     .read_two     (read_two),
     .read_three   (read_three),
     .spill_zero   (spill_zero),
+    .spill_wait   (spill_wait),
     .pool_tail_read (pool_tail_read)
   );
 

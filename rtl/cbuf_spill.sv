@@ -334,7 +334,6 @@ module cbuf_spill
 
   write_state_t           write_state;
   logic [1:0]             write_turn;
-  logic [SLICES-1:0]      blocked;              // head waits for a full ring
   logic                   candidate_valid;
   logic [1:0]             candidate;
   logic                   refill_commit_done;
@@ -393,7 +392,7 @@ module cbuf_spill
     candidate_valid = 1'b0;
     candidate = write_turn;
     for (int k = SLICES - 1; k >= 0; k--) begin
-      if (spl_valid[write_turn + 2'(k)] && !blocked[write_turn + 2'(k)]) begin
+      if (spl_valid[write_turn + 2'(k)]) begin
         candidate_valid = 1'b1;
         candidate = write_turn + 2'(k);
       end
@@ -440,7 +439,8 @@ module cbuf_spill
   //
   // Slots that refill has read but whose data has not returned count as used.
   // AXI4 does not order a write after an earlier read, so a slot written again
-  // too early could overtake its own read.
+  // too early could overtake its own read. The slice spills a flit only while
+  // its channel's count is below the ring size, so the flit always finds room.
   assign setup_used = open_wr_ptr - open_rd_ptr + open_unreturned;
   assign setup_fresh = open_first;
   assign setup_start = setup_fresh ? '0 : open_wr_ptr;
@@ -457,7 +457,7 @@ module cbuf_spill
   assign start_next = burst_start[1:0] + 2'(len_next);
   assign close_due = len_next != '0 && (span_next == '0 || room_next_zero || !input_match);
   assign close = write_state == WRITE_ACTIVE && close_due && !commit_valid;
-  assign others_waiting = |(spl_valid & ~blocked & ~(SLICES'(1) << open_slice));
+  assign others_waiting = |(spl_valid & ~(SLICES'(1) << open_slice));
   assign stay = span_next == '0 && !room_next_zero && !others_waiting;
   assign leave = write_state == WRITE_ACTIVE && ((close && !stay) || (len_next == '0 && !input_match));
 
@@ -473,7 +473,6 @@ module cbuf_spill
     if (!rst_n) begin
       write_state <= WRITE_IDLE;
       write_turn <= '0;
-      blocked <= '0;
       burst_len <= '0;
       commit_valid <= 1'b0;
     end else begin
@@ -488,13 +487,7 @@ module cbuf_spill
         end
         WRITE_SETUP: begin
           burst_len <= '0;
-          if (!setup_fresh && setup_used >= ring_size) begin
-            blocked[open_slice] <= 1'b1;
-            write_turn <= open_slice + 2'd1;
-            write_state <= WRITE_IDLE;
-          end else begin
-            write_state <= WRITE_ACTIVE;
-          end
+          write_state <= WRITE_ACTIVE;
         end
         WRITE_ACTIVE: begin
           burst_len <= close ? 3'd0 : len_next;
@@ -512,10 +505,6 @@ module cbuf_spill
         commit_valid <= 1'b1;
       end else if (op_q == OP_COMMIT) begin
         commit_valid <= 1'b0;
-      end
-
-      if (refill_commit_done || read_burst_pop) begin
-        blocked <= '0;
       end
     end
   end
@@ -1144,6 +1133,7 @@ module cbuf_spill
       read_credit: assert (!(rbeat_valid && read_count == ($clog2(READ_CREDITS) + 1)'(READ_CREDITS)));
       pool_write_done: assert (!(rwr_done && done_count == '0));
       episode_start: assert (!(write_state == WRITE_SETUP && open_first && (setup_used != '0 || open_busy)));
+      ring_room: assert (!(write_state == WRITE_SETUP && !setup_fresh && setup_used >= ring_size));
     end
   end
 `endif
