@@ -101,13 +101,19 @@ Fabric ports
 A flit taken at ``fabN_in`` with ``tdest`` = c joins channel c of slice N. It
 leaves at ``fabN_out`` with ``tdest`` = c. The flits of one channel leave in the
 order in which they arrived. Flits of different channels may leave in any order.
-Each slice takes one flit and gives one flit a cycle when its channels are
-within their local quota.
+Each slice takes one flit and gives one flit a cycle when each of its channels
+holds no more flits than its local quota covers. After a spill this holds again
+at the latest L + 300 cycles, plus 4 L + 10 P + 80 cycles for every four of its
+flits in DRAM (rounded up), after the slice's last write to DRAM, as long as its
+output stays ready and no other slice spills meanwhile. P is the number of
+channels of the block in SPILL mode, and L is the memory's latency in cycles,
+from an address handshake to the first read beat or to the write response.
 
 ``fabN_in_tready`` is low while ``rst_n`` is asserted, while ``CTRL.ENABLE`` is
 0, and while the slice cannot place the flit at the head of its input (for
-example while the overflow bus or the spill engine is busy, or the bank is
-full and the channel must wait). ``tready`` may be low or high while ``tvalid``
+example while the overflow bus or the spill engine is busy, while the bank is
+full and the channel must wait, or while a flit that would spill waits as
+described below). ``tready`` may be low or high while ``tvalid``
 is low. ``fabN_out_tvalid`` is never withdrawn before its handshake, and
 ``tdata`` and ``tdest`` hold while it waits.
 
@@ -122,12 +128,23 @@ Where a flit is stored
 A flit goes to the local bank while the channel's local part has room or its
 local quota (``CH_CFG.LQUOTA``, in 4-flit segments) allows another segment and a
 local segment is free. Otherwise it goes to the pool while the tenant's pool
-quota (``TENANT_QUOTA``) allows another segment. Otherwise the channel spills:
-this flit and every later one go to its DRAM ring until all of its spilled flits
-have come back to the pool and the segment that refill filled last is full or
-has been released. A channel that has moved to the pool stays there
-until its pool part is empty and its last pool segment has been released. The
-storage place does not change what leaves at ``fabN_out``: only when.
+quota (``TENANT_QUOTA``) allows another segment. Otherwise the channel spills,
+and this flit and the later ones go to its DRAM ring. A flit that would spill
+waits at the input instead:
+
+* while its channel has ``2^RING_LOG2`` flits that were spilled and have not
+  come back to the pool, since its ring may then be full;
+* while its channel is spilling and its local quota allows another segment
+  again. The flit waits until the channel's pool and DRAM parts have drained,
+  and then goes to the local bank.
+
+A channel stops spilling once all of its spilled flits have come back to the
+pool and the segment that refill filled last is full or has been released.
+With that segment full and no room in its local quota the channel moves to
+the pool, and otherwise it returns to the local bank once the segment has been
+read and released. A channel that has moved to the pool stays there until its
+pool part is empty and its last pool segment has been released. The storage
+place does not change what leaves at ``fabN_out``: only when.
 
 Credit messages
 ---------------

@@ -67,6 +67,10 @@ engine with its burst buffer and ring pointers, and a memory.
   relative to the writes, so a read can pass an unrelated B. Refill reads only
   flits below the committed pointer, one burst at a time, packs them into the
   refill tail segment and sends one append for each flit.
+* Ingress spills a flit only while its channel's count is below the ring size
+  and, in SPILL mode, while its local quota has no room. The flit of a refused
+  allocation spills in the same step. The spill engine asserts that every flit
+  it takes finds room in its ring.
 * Software can clear the tenant quota to 0 once, at any time.
 
 .. list-table:: Channel model runs
@@ -180,31 +184,33 @@ must finish within 300 s, and a run that times out or does not build fails.
      - time (s)
      - result
    * - ``channel``
-     - 1,433,786
-     - 39
+     - 939,964
+     - 24
      - no error
    * - ``channel_ring4``
-     - 3,051,536
-     - 86
+     - 2,067,808
+     - 55
      - no error
    * - ``channel_2ch``
-     - 4,734,600
-     - 162
+     - 2,573,616
+     - 89
      - no error
    * - ``pipeline``
      - 833,326
-     - 104
+     - 102
      - no error
    * - ``pipeline_2ch``
      - 257,064
-     - 50
+     - 45
      - no error
 
-The whole script takes about 7.5 minutes. We also checked that the runs can
+The whole script takes about 6 minutes. We also checked that the runs can
 fail, on copies of the models with one fix undone:
 
-* with the ring full test on the read-issued pointer, ``channel`` reports a
-  flit out of order after 5,474 states (counterexample 4);
+* with the ring size test taken out of the ingress spill rule, ``channel``
+  reports a spilled flit that finds its ring full after 916 states. The
+  engine's ring test of counterexample 4 is now this assertion, which counts
+  slots read but not yet returned as used;
 * with the exit rule of counterexample 6 undone, ``channel_2ch`` reports a
   violation of the liveness property;
 * with releases sent without waiting for earlier reads, ``pipeline`` reports

@@ -115,8 +115,10 @@ The channel's mode decides where a new flit goes:
      - a new pool segment is refused (to SPILL), or the pool part is empty
        with no tail left (to LOCAL)
    * - SPILL
-     - the spill engine
-     - the count of flits spilled and not yet refilled is zero (to POOL)
+     - the spill engine, or it waits at the input (see Spill and refill)
+     - the count of flits spilled and not yet refilled is zero, with a full
+       refilled tail and no local room (to POOL), or the refilled tail has
+       been read and released (to LOCAL)
 
 A mode changes only where a new segment would be needed, so the local part
 always ends on a full segment before the pool part starts, and the pool part
@@ -190,9 +192,9 @@ never stale.
 Spill and refill
 ~~~~~~~~~~~~~~~~
 
-A channel enters SPILL when a pool segment is refused, and from then on every
-new flit goes to the spill engine. The slice counts flits sent to the spill
-engine and not yet appended back by refill. The first flit spilled while that
+A channel enters SPILL when a pool segment is refused, and from then on new
+flits go to the spill engine. The slice counts flits sent to the spill engine
+and not yet appended back by refill. The first flit spilled while that
 count is zero opens a spill episode. It carries a mark, the channel's tenant
 and the pool tail (segment, word and valid bit), and the spill engine takes
 that tail as the refill tail. The engine cannot tell an episode's start by
@@ -208,9 +210,27 @@ either. A partial burst does not leave a hole: the next burst of the channel
 continues at the next flit. Refill packs the returned flits into the chain's
 open pool tail segment and takes a new segment only when that one is full.
 
-The slice leaves SPILL when its count after all of the cycle's updates is zero
-and its pool tail is full or absent. With a partly filled tail the channel
-stays in SPILL: the next flit opens a new episode that goes on filling that
+Ingress holds a flit that would spill at the head of its input in two cases.
+The channel table derives one flag for each channel from its own registers,
+so the decision adds one bit to the head flit's view of the table:
+
+* The count has reached the ring size (``RING_LOG2``, held at 4 to 12 by the
+  register block and sent to the slices). The count covers every flit on its
+  way to, in, or back from the ring, so a flit that is taken always finds a
+  free slot, and the spill engine never holds the slice's overflow queue. That
+  queue is shared by the pool writes and spilled flits of all channels of the
+  slice, and a wait in it would stop another channel's spill, and with it the
+  refill that frees the slice's reserve.
+* The channel is in SPILL and its local quota has room again (``local_room``).
+  A producer that kept up with refill would otherwise keep the count above
+  zero for as long as it sends. The flit waits until the pool and DRAM parts
+  have drained and the channel is back in LOCAL.
+
+The flit of a refused allocation always spills, since its channel is not yet in
+SPILL. The slice leaves SPILL for POOL when its count after all of the cycle's
+updates is zero, its pool tail is full and its local quota has no room. In
+every other case with a count of zero the channel stays in SPILL: with no local
+room the next flit opens a new episode that goes on filling a partly filled
 tail, and once the tail's flits have been read with the count still zero, the
 tail is released and the channel goes to LOCAL. Without this rule a channel
 could leave a partly filled reserve segment behind and stop every other
@@ -221,6 +241,44 @@ otherwise from a reserve of one segment for each slice. A spilling channel with
 a pool quota of 0 therefore still drains, and a slice whose output is stalled
 cannot take another slice's reserve. The protocol models check these rules
 (see the model notes).
+
+The time after a spill until a slice whose channels are within their local
+quotas runs at one flit a cycle again is set by refill through the reserve,
+which returns four flits at a time. With L the memory's latency in cycles, one
+round of the reserve takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - pick, ring pointer read and burst plan
+     - 3
+   * - segment allocation
+     - 4
+   * - ring pointer write and read address
+     - 3
+   * - memory and four beats
+     - L + 5
+   * - pool write queue, bank grant and acknowledge
+     - 8
+   * - append to the slice
+     - 3
+   * - pool read of the last flit and output
+     - 10
+   * - release of the segment to the allocator
+     - 4
+   * - one round
+     - L + 40
+
+Other slices' refills share the engine's four read credits, so each burst can
+wait for three others of at most L + 12 cycles each, and the engine turns to a
+channel only after it has tried every other channel in SPILL, in at most 10
+cycles each. A round therefore takes at most 4 L + 10 P + 80 cycles with P
+channels in SPILL. We add L for the write response of the last spilled flit,
+and 300 cycles to read the bank's 256 flits and release the last segments.
+That gives the bound in the interface specification. Spills of another slice
+take the ring pointer port ahead of refill and are not covered.
 
 Slice
 -----
@@ -413,9 +471,10 @@ also registers every slice output at the slice's edge before using it.
    * - configuration
      - ``cfg_enable``, ``cfg_valid``, ``cfg_write``, ``cfg_channel``,
        ``cfg_field``, ``cfg_wdata``; ``cfg_rvalid``, ``cfg_rdata``,
-       ``pool_lat_max``
+       ``pool_lat_max``; ``cfg_ring_log2``
      - one access at a time, answered by ``cfg_rvalid`` exactly two cycles
-       after ``cfg_valid``
+       after ``cfg_valid``. ``cfg_ring_log2`` is a level from the register
+       block
    * - feedthroughs
      - ``ft_edge_i`` to ``ft_edge_o`` (248), ``ft_col_i`` to ``ft_col_o`` (216)
      - buffered wires, no flip-flop

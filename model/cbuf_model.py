@@ -120,11 +120,13 @@ class Block:
         if not self.enable:
             raise CaseError("flit sent while CTRL.ENABLE is 0 would wait at the input")
         channel = self.channel(slice_number, channel_number)
+        if channel.mode == SPILL and self.local_room(slice_number, channel, any_free=False):
+            raise CaseError("flit for a spilling channel with local room would wait at the input")
 
         if channel.mode == LOCAL:
             tail = channel.local[-1] if channel.local else None
             if tail is None or tail.full():
-                if len(channel.local) < min(channel.lquota, LOCAL_SEGMENTS) and self.local_free[slice_number]:
+                if self.local_room(slice_number, channel):
                     tail = Segment(self.local_free[slice_number].pop(0), False)
                     channel.local.append(tail)
                 else:
@@ -154,6 +156,10 @@ class Block:
             raise CaseError("flit for a full DRAM ring would wait at the input")
         channel.dram.append(data)
 
+    def local_room(self, slice_number, channel, any_free=True):
+        return (len(channel.local) < min(channel.lquota, LOCAL_SEGMENTS)
+                and (self.local_free[slice_number] or not any_free))
+
     def write(self, channel, segment, data):
         segment.written += 1
         channel.order.append((segment, data))
@@ -178,12 +184,13 @@ class Block:
                 channel.pool.append(tail)
             self.write(channel, tail, channel.dram.popleft())
 
-        # SPILL is left with nothing in DRAM and a full tail or none
+        # SPILL is left with nothing in DRAM, for POOL only with a full tail
+        # and no local room
         if channel.mode == SPILL and not channel.dram:
             tail = channel.pool[-1] if channel.pool else None
             if tail is None:
                 channel.mode = LOCAL
-            elif tail.full():
+            elif tail.full() and not self.local_room(slice_number, channel, any_free=False):
                 channel.mode = POOL
 
     # EGRESS

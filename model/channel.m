@@ -670,13 +670,11 @@ begin
   retire_push(c, false);
 end;
 
-rule "ingress spills"
-  in_valid & !pa_req & ovfn < OVFQ & chan[in_flit.ch].mode = SPILL
-==>
-var
-  c: ch_t;
+-- A flit spills only while its channel's count is below the ring size, and
+-- not in SPILL mode while the local quota has room, so that the channel drains
+-- back to LOCAL. The flit of a refused allocation spills at once.
+procedure ingress_spill(c: ch_t);
 begin
-  c := in_flit.ch;
   alias ch: chan[c] do
   ovfq[ovfn].first := ch.spilled = 0;
   if ch.spilled = 0 then
@@ -691,8 +689,16 @@ begin
   ovf_push(true, c);
 end;
 
+rule "ingress spills"
+  in_valid & !pa_req & ovfn < OVFQ & chan[in_flit.ch].mode = SPILL
+  & chan[in_flit.ch].spilled < RING & chan[in_flit.ch].lsegs >= lquota
+==>
+begin
+  ingress_spill(in_flit.ch);
+end;
+
 rule "palloc response taken"
-  pa_rsp
+  pa_rsp & (pa_ok | ovfn < OVFQ)
 ==>
 var
   c: ch_t;
@@ -725,6 +731,8 @@ begin
 
   -- a full tail that egress kept for the refused allocation
   if !pa_ok then
+    assert in_valid & in_flit.ch = c "refused allocation without its flit";
+    ingress_spill(c);
     check_tail_read(c);
   end;
   undefine pa_ok;
@@ -786,7 +794,7 @@ begin
     ch.pt_word := 1;
   end;
   if ch.spilled = 0 then
-    if ch.pt_word = WORDS then
+    if ch.pt_word = WORDS & ch.lsegs >= lquota then
       ch.mode := POOL;
     end;
     -- Nothing of the episode is left in the engine, so its idle state goes.
@@ -1047,12 +1055,13 @@ rule "spill engine takes flit"
   ovfn > 0 & ovfq[0].spill
   & (buf_n = 0
      | (buf_ch = ovfq[0].ch & buf_n < BURST & (ring[buf_ch].w + buf_n) % BURST != 0))
-  & ring_fill(ovfq[0].ch) + (buf_n = 0 | buf_ch != ovfq[0].ch ? 0 : buf_n) < RING
 ==>
 var
   c: ch_t;
 begin
   c := ovfq[0].ch;
+  assert ring_fill(c) + (buf_n = 0 | buf_ch != c ? 0 : buf_n) < RING
+    "spilled flit finds its ring full";
   if ovfq[0].first then
     assert ring_fill(c) = 0 & buf_n = 0 & !(refill.valid & refill.ch = c)
       "spill episode opens before the last one is refilled";
