@@ -110,6 +110,7 @@ module cbuf_chan_table
   logic [CHANNELS-1:0][LCOUNT_W-1:0] local_segs;
   logic [CHANNELS-1:0][READ_W-1:0]   readable;
   logic [CHANNELS-1:0][SPILL_W-1:0]  spill;
+  logic [CHANNELS-1:0]               spill_full;    // spill count at the ring size
 
   logic                              refill_q;
   logic [CH_W-1:0]                   refill_channel_q;
@@ -218,6 +219,30 @@ module cbuf_chan_table
   assign spill_inc = ingress_spill_count + 1'b1;
   assign spill_dec = refill_spill - 1'b1;
 
+  // RING SIZE
+  // A flit spills only below the ring size, so the count reaches it exactly
+  // when every bit below the ring size is set. The test runs beside the
+  // incrementer rather than after it.
+  logic [SPILL_W-5:0] ring_high;             // count bits at or above the ring size
+  logic [SPILL_W-5:0] ring_high_next;
+  logic               inc_full;
+
+  always_comb begin
+    for (int b = 0; b < SPILL_W - 4; b++) begin
+      ring_high_next[b] = (4 + b) >= int'(cfg_ring_log2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_high <= '1;
+    end else if (ring_high != ring_high_next) begin
+      ring_high <= ring_high_next;
+    end
+  end
+
+  assign inc_full = &(ingress_spill_count | {ring_high, 4'd0});
+
   always_comb begin
     for (int i = 0; i < CHANNELS; i++) begin
       retire0_hit[i] = retire0_valid && (retire0_channel == CH_W'(i));
@@ -276,6 +301,7 @@ module cbuf_chan_table
       read_two <= '0;
       read_three <= '0;
       spill <= '0;
+      spill_full <= '0;
     end else begin
       for (int i = 0; i < CHANNELS; i++) begin
         if (cfg_hit[i]) begin
@@ -296,6 +322,7 @@ module cbuf_chan_table
         end
         if (spill_up[i] != spill_down[i]) begin
           spill[i] <= spill_next[i];
+          spill_full[i] <= spill_up[i] && inc_full;
         end
       end
     end
@@ -433,27 +460,9 @@ module cbuf_chan_table
   // never waits in the shared overflow path. A channel in SPILL whose local
   // quota has room again stops spilling until its pool and DRAM parts have
   // drained and it is back in LOCAL.
-  logic [SPILL_W-5:0] ring_high;             // count bits at or above the ring size
-  logic [SPILL_W-5:0] ring_high_next;
-
-  always_comb begin
-    for (int b = 0; b < SPILL_W - 4; b++) begin
-      ring_high_next[b] = (4 + b) >= int'(cfg_ring_log2);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ring_high <= '1;
-    end else if (ring_high != ring_high_next) begin
-      ring_high <= ring_high_next;
-    end
-  end
-
   always_comb begin
     for (int i = 0; i < CHANNELS; i++) begin
-      spill_wait[i] = ((spill[i][SPILL_W-1:4] & ring_high) != '0) ||
-                      (mode[i] == MODE_SPILL && local_room[i]);
+      spill_wait[i] = spill_full[i] || (mode[i] == MODE_SPILL && local_room[i]);
     end
   end
 
