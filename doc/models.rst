@@ -131,6 +131,9 @@ necessary. Where the plan is silent we chose the simplest behaviour:
 
 * Ingress waits while an allocation request is outstanding, including the
   cycle in which its response is taken.
+* In SPILL mode ingress holds the flit while the channel's local quota has
+  room, except the flit of a refused allocation, which spills in the next
+  cycle.
 * The overflow register and the pool read request register take a new entry
   only if they were empty at the start of the cycle.
 * A bank read returns its data in the next cycle.
@@ -189,22 +192,22 @@ must finish within 300 s, and a run that times out or does not build fails.
      - no error
    * - ``channel_ring4``
      - 2,067,808
-     - 55
+     - 54
      - no error
    * - ``channel_2ch``
      - 2,573,616
-     - 89
+     - 86
      - no error
    * - ``pipeline``
-     - 833,326
-     - 102
+     - 742,636
+     - 87
      - no error
    * - ``pipeline_2ch``
-     - 257,064
-     - 45
+     - 174,798
+     - 30
      - no error
 
-The whole script takes about 6 minutes. We also checked that the runs can
+The whole script takes about 5 minutes. We also checked that the runs can
 fail, on copies of the models with one fix undone:
 
 * with the ring size test taken out of the ingress spill rule, ``channel``
@@ -213,6 +216,9 @@ fail, on copies of the models with one fix undone:
   slots read but not yet returned as used;
 * with the exit rule of counterexample 6 undone, ``channel_2ch`` reports a
   violation of the liveness property;
+* with the flit of a refused allocation held like any other flit in SPILL
+  mode, ``pipeline`` reports a violation of the liveness property after
+  630,148 states;
 * with releases sent without waiting for earlier reads, ``pipeline`` reports
   a read of a segment that the channel does not hold after 1,675 states.
 

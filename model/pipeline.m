@@ -118,6 +118,7 @@ var
 
   -- INGRESS
   in_valid: boolean;
+  in_forced: boolean;           -- the input flit spills for a refused allocation
   in_flit: flit_t;
   chan: array [ch_t] of chan_t;
   lheld: array [lseg_t] of boolean;
@@ -417,6 +418,7 @@ begin
   lquota := lq;
   tquota := tq;
   in_valid := false;
+  in_forced := false;
   undefine in_flit;
   for c: ch_t do
     inflight[c] := 0;
@@ -595,6 +597,7 @@ begin
       chan[c].mode := POOL;
     else
       chan[c].mode := SPILL;
+      in_forced := true;
     end;
     pa_req := false;
     undefine pa_ch;
@@ -632,7 +635,7 @@ begin
       pool_tail_moves(c, rfl_seg);
       ch.pt_word := 1;
     end;
-    leave[c] := ch.pt_word = WORDS;
+    leave[c] := ch.pt_word = WORDS & cur[c].lsegs >= lquota;
     end;
   end;
 
@@ -707,7 +710,9 @@ begin
       end;
 
     else
-      if !cur_ovf_valid then
+      -- In SPILL with local room the flit waits for the channel to drain.
+      if !cur_ovf_valid & (in_forced | cur[c].lsegs >= lquota) then
+        in_forced := false;
         undefine ovf;
         ovf.valid := true;
         ovf.spill := true;
