@@ -135,8 +135,7 @@ waits at the input instead:
 * while its channel has ``2^RING_LOG2`` flits that were spilled and have not
   come back to the pool, since its ring may then be full;
 * while its channel is spilling and its local quota allows another segment
-  again. The flit waits until the channel's pool and DRAM parts have drained,
-  and then goes to the local bank.
+  again. The flit waits until the channel's pool and DRAM parts have drained.
 
 A channel stops spilling once all of its spilled flits have come back to the
 pool and the segment that refill filled last is full or has been released.
