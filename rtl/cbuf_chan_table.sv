@@ -77,6 +77,7 @@ module cbuf_chan_table
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                                cfg_rvalid,
   output logic [31:0]                         cfg_rdata,
+  input  logic [3:0]                          cfg_ring_log2,   // held to 4 to 12
 
   // STATE
   output mode_t [CHANNELS-1:0]                mode,
@@ -99,6 +100,7 @@ module cbuf_chan_table
   output logic [CHANNELS-1:0]                 read_two,
   output logic [CHANNELS-1:0]                 read_three,
   output logic [CHANNELS-1:0]                 spill_zero,
+  output logic [CHANNELS-1:0]                 spill_wait,      // a spilled flit waits at the input
   output logic [CHANNELS-1:0]                 pool_tail_read   // every flit of the pool tail was read
 );
 
@@ -108,6 +110,7 @@ module cbuf_chan_table
   logic [CHANNELS-1:0][LCOUNT_W-1:0] local_segs;
   logic [CHANNELS-1:0][READ_W-1:0]   readable;
   logic [CHANNELS-1:0][SPILL_W-1:0]  spill;
+  logic [CHANNELS-1:0]               spill_full;    // spill count at the ring size
 
   logic                              refill_q;
   logic [CH_W-1:0]                   refill_channel_q;
@@ -141,8 +144,8 @@ module cbuf_chan_table
   //    add up. Egress takes its flit off one cycle after the issue, which
   //    keeps the pool response port out of the count's update path.
   //  - Ingress and refill change the spill count. The steps add up, and the
-  //    channel leaves SPILL only when the sum is zero and the refilled tail
-  //    is full.
+  //    channel leaves SPILL for POOL only when the sum is zero, the refilled
+  //    tail is full and the local quota has no room.
   //  - A release of the pool tail meets a refill append into a new segment.
   //    The append starts a new pool part.
   //  - Egress issue and a hop resolution write the pool head. Egress has
@@ -216,13 +219,37 @@ module cbuf_chan_table
   assign spill_inc = ingress_spill_count + 1'b1;
   assign spill_dec = refill_spill - 1'b1;
 
+  // RING SIZE
+  // A flit spills only below the ring size, so the count reaches it exactly
+  // when every bit below the ring size is set. The test runs beside the
+  // incrementer rather than after it.
+  logic [SPILL_W-5:0] ring_high;             // count bits at or above the ring size
+  logic [SPILL_W-5:0] ring_high_next;
+  logic               inc_full;
+
+  always_comb begin
+    for (int b = 0; b < SPILL_W - 4; b++) begin
+      ring_high_next[b] = (4 + b) >= int'(cfg_ring_log2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_high <= '1;
+    end else if (ring_high != ring_high_next) begin
+      ring_high <= ring_high_next;
+    end
+  end
+
+  assign inc_full = &(ingress_spill_count | {ring_high, 4'd0});
+
   always_comb begin
     for (int i = 0; i < CHANNELS; i++) begin
       retire0_hit[i] = retire0_valid && (retire0_channel == CH_W'(i));
       retire1_hit[i] = retire1_valid && (retire1_channel == CH_W'(i));
       refill_hit[i] = refill_sel[i];
       refill_leave[i] = refill_hit[i] && (refill_spill == SPILL_W'(1)) && (refill_word_q == 2'd3) &&
-                        !(ingress_sel[i] && ingress_spill);
+                        !(ingress_sel[i] && ingress_spill) && !local_room[i];
       resolve_hit[i] = resolve_valid && (resolve_channel == CH_W'(i)) &&
                     (pool_head_base[i] == resolve_from) && (pool_head_hop[i] != 2'd0);
       release_hit[i] = release_sel[i];
@@ -274,6 +301,7 @@ module cbuf_chan_table
       read_two <= '0;
       read_three <= '0;
       spill <= '0;
+      spill_full <= '0;
     end else begin
       for (int i = 0; i < CHANNELS; i++) begin
         if (cfg_hit[i]) begin
@@ -294,6 +322,7 @@ module cbuf_chan_table
         end
         if (spill_up[i] != spill_down[i]) begin
           spill[i] <= spill_next[i];
+          spill_full[i] <= spill_up[i] && inc_full;
         end
       end
     end
@@ -422,6 +451,18 @@ module cbuf_chan_table
   always_comb begin
     for (int i = 0; i < CHANNELS; i++) begin
       spill_zero[i] = (spill[i] == '0);
+    end
+  end
+
+  // SPILL WAIT
+  // The spill count covers every flit on its way to, in or back from the
+  // ring, so a flit spilled below the ring size always finds a free slot and
+  // never waits in the shared overflow path. A channel in SPILL whose local
+  // quota has room again stops spilling until its pool and DRAM parts have
+  // drained and it is back in LOCAL.
+  always_comb begin
+    for (int i = 0; i < CHANNELS; i++) begin
+      spill_wait[i] = spill_full[i] || (mode[i] == MODE_SPILL && local_room[i]);
     end
   end
 
