@@ -3,20 +3,12 @@
 # A swap keeps the cell's outline, pins and wires, so nothing is rerouted and
 # the extracted parasitics stay valid. Rerouting the nets of a resized or
 # buffered cell did not converge, and the resizer's own swaps released the
-# wires of their nets. The list comes from the sign-off timing of slice-r8
-# with each swap tried in a fresh timing session at SS, TT and FF in both
-# modes. A cell that is missing or has another master stops the stage,
-# since the list then no longer fits the database.
+# wires of their nets. Each swap is chosen from the sign-off timing of the
+# routed slice (scripts/eco/vt_swaps.tcl) and tried in a fresh timing session
+# at SS, TT and FF in both modes. A cell that is missing or has another master
+# stops the stage, since the list then no longer fits the database. The list
+# is empty until the layout's sign-off timing asks for swaps.
 set swaps {
-  _25897_                       NOR2x2_ASAP7_75t_L  NOR2x2_ASAP7_75t_SL
-  _27956_                       OR3x1_ASAP7_75t_R   OR3x1_ASAP7_75t_SL
-  _27962_                       AOI21x1_ASAP7_75t_R AOI21x1_ASAP7_75t_SL
-  _28238_                       AND3x1_ASAP7_75t_R  AND3x1_ASAP7_75t_SL
-  input1003                     BUFx2_ASAP7_75t_L   BUFx2_ASAP7_75t_SL
-  place4267                     BUFx2_ASAP7_75t_L   BUFx2_ASAP7_75t_SL
-  place4281                     BUFx5_ASAP7_75t_L   BUFx5_ASAP7_75t_SL
-  place4368                     BUFx2_ASAP7_75t_L   BUFx2_ASAP7_75t_SL
-  {u_local_alloc.link[6]$_DFFE_PP_} SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_R
 }
 
 set block [ord::get_db_block]
