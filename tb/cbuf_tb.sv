@@ -47,6 +47,12 @@ module cbuf_tb;
   localparam int POOL_WRITE_FILL = 8;                 // flits taken before the write queue is full
   localparam int POOL_WRITE_SLACK = 10;
   localparam int POOL_BACKLOG = 100;                  // flits that each slice reads while the writes wait
+  // Bound on the return to one flit a cycle after a spill, for one channel in SPILL mode
+  localparam int SPILL_LATENCY = 8;                   // memory latency with 4 cycles of delay at most
+  localparam int SPILL_BURST = 16;                    // flits in DRAM after the burst
+  localparam int SPILL_SETTLE = SPILL_LATENCY + 300 + (SPILL_BURST + 3) / 4 * (4 * SPILL_LATENCY + 10 + 80);
+  localparam int SPILL_WINDOW = 4000;
+  localparam int SPILL_RATE_MIN = 990;                // flits per 1000 cycles each way once SPILL has ended
 
   // CLOCKS AND RESETS
   real  period_ns = 1.1765;
@@ -241,6 +247,7 @@ module cbuf_tb;
   int                    mem_b_delay_max = 2;
   int                    mem_r_delay_max = 2;
   int                    mem_r_gap_pct = 0;
+  logic                  mem_r_hold = 0;
   int                    mem_b_error_pct = 0;
   int                    mem_r_error_pct = 0;
   int                    mem_errors;
@@ -297,6 +304,7 @@ module cbuf_tb;
     .b_delay_max  (mem_b_delay_max),
     .r_delay_max  (mem_r_delay_max),
     .r_gap_pct    (mem_r_gap_pct),
+    .r_hold       (mem_r_hold),
     .b_error_pct  (mem_b_error_pct),
     .r_error_pct  (mem_r_error_pct),
     .errors       (mem_errors),
@@ -1858,6 +1866,13 @@ module cbuf_tb;
     if (lite_dropped < 2)
       fail($sformatf("reset_lite: %0d transactions were in flight at rst_axil_n, expected 2", lite_dropped));
 
+    // rst_axil_n while the core merges a CH_CFG write, then a TENANT_QUOTA access across the release
+    for (int length = 1; length <= 2; length++)
+      for (int offset = 0; offset < 6; offset++) begin
+        lite_reset_in_access(offset, length, 0);
+        lite_reset_in_access(offset, length, 1);
+      end
+
     generators_off();
     wait_inputs_done(2000, "reset_lite");
     for (int port = 0; port < PORTS; port++)
@@ -1868,6 +1883,147 @@ module cbuf_tb;
     drain(4000, "reset_lite");
     check_pool_empty("reset_lite", 0);
     check_pool_latency("reset_lite", latency);
+  endtask
+
+  // A write of CH_CFG[1][3] with its present value is taken at one clk_axil edge, and
+  // rst_axil_n is first sampled low offset edges later (at that edge for 0) and stays low for
+  // length edges. A read of TENANT_QUOTA[4], or a write of 0x22 to it, is offered in the last
+  // cycle of the reset and must be taken by the edge after the release and answered as usual.
+  task automatic lite_reset_in_access(int offset, int length, bit write);
+    logic [15:0] quota_address;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aw_done;
+    bit w_done;
+    bit taken;
+    bit answered;
+    bit reset_hit;
+    int edges;
+    string access;
+    string what;
+    quota_address = ADDR_TENANT_QUOTA + 16'(4 * 4);
+    access = "read";
+    if (write)
+      access = "write";
+    what = $sformatf("reset_lite: %s of TENANT_QUOTA[4] across %0d edges of rst_axil_n, %0d edges after a CH_CFG write",
+                     access, length, offset);
+    set_tenant_quota(4, 'h11);
+
+    // CH_CFG write
+    @(posedge clk_axil);
+    drive_point();
+    axil_awaddr = ch_cfg_address(1, 3);
+    axil_wdata = model_ch_cfg[1][3];
+    axil_wstrb = 4'hF;
+    axil_awvalid = 1;
+    axil_wvalid = 1;
+    aw_done = 0;
+    w_done = 0;
+    edges = 0;
+    while (!(aw_done && w_done) && rst_axil_n) begin
+      // For offset 0 the reset goes low once the readies show that the next edge takes the write.
+      if (offset == 0) begin
+        #(period_ns / 8.0);
+        if ((aw_done || axil_awready) && (w_done || axil_wready))
+          rst_axil_n = 0;
+      end
+      @(posedge clk_axil);
+      aw_done |= axil_awvalid && axil_awready;
+      w_done |= axil_wvalid && axil_wready;
+      drive_point();
+      axil_awvalid = axil_awvalid && !aw_done && rst_axil_n;
+      axil_wvalid = axil_wvalid && !w_done && rst_axil_n;
+      if (++edges > 100) begin
+        fail($sformatf("%s: CH_CFG write never taken", what));
+        return;
+      end
+    end
+    if (!(aw_done && w_done))
+      $display("NOTE %s: the write was not taken at the edge that sampled rst_axil_n low", what);
+
+    // Reset
+    if (offset > 0) begin
+      repeat (offset - 1) begin
+        @(posedge clk_axil);
+        drive_point();
+      end
+      rst_axil_n = 0;
+    end
+    repeat (offset > 0 ? length : length - 1) begin
+      @(posedge clk_axil);
+      drive_point();
+    end
+    rst_axil_n = 1;
+
+    // Access offered across the release
+    if (write) begin
+      axil_awaddr = quota_address;
+      axil_wdata = 'h22;
+      axil_wstrb = 4'hF;
+      axil_awvalid = 1;
+      axil_wvalid = 1;
+    end else begin
+      axil_araddr = quota_address;
+      axil_arvalid = 1;
+    end
+    taken = 0;
+    edges = 0;
+    aw_done = 0;
+    w_done = 0;
+    while (!taken) begin
+      @(posedge clk_axil);
+      edges++;
+      if (write) begin
+        aw_done |= axil_awvalid && axil_awready;
+        w_done |= axil_wvalid && axil_wready;
+        taken = aw_done && w_done;
+      end else
+        taken = axil_arready;
+      drive_point();
+      if (write) begin
+        axil_awvalid = !aw_done;
+        axil_wvalid = !w_done;
+      end else
+        axil_arvalid = !taken;
+      if (edges > 100) begin
+        fail($sformatf("%s: never taken", what));
+        axil_awvalid = 0;
+        axil_wvalid = 0;
+        axil_arvalid = 0;
+        return;
+      end
+    end
+    if (edges > 2)
+      fail($sformatf("%s: taken %0d edges after the release, expected 1", what, edges - 1));
+
+    // Response
+    edges = 0;
+    forever begin
+      @(posedge clk_axil);
+      if (write && axil_bvalid && axil_bready) begin
+        response = axil_bresp;
+        break;
+      end
+      if (!write && axil_rvalid && axil_rready) begin
+        response = axil_rresp;
+        data = axil_rdata;
+        break;
+      end
+      if (++edges > 100) begin
+        fail($sformatf("%s: never answered", what));
+        return;
+      end
+    end
+    if (response !== RESP_OKAY)
+      fail($sformatf("%s: answered %0d, expected OKAY", what, response));
+    if (write) begin
+      lite_read(quota_address, 0, data, response, answered, reset_hit);
+      if (data !== 'h22)
+        fail($sformatf("%s: TENANT_QUOTA[4] reads %h after the write, expected 22", what, data));
+      model_write(KIND_TENANT_QUOTA, 4, 0, data, 4'hF);
+    end else if (data !== 'h11)
+      fail($sformatf("%s: read %h, expected 11", what, data));
+    reg_read(ch_cfg_address(1, 3), data);
   endtask
 
   // REGISTERS
@@ -2405,7 +2561,7 @@ module cbuf_tb;
     logic [31:0] data;
     int latency;
     int beats;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
 
     // Write responses come late and reads early, as AXI4 allows
     mem_aw_ready_pct = 70;
@@ -2605,6 +2761,102 @@ module cbuf_tb;
     end
     drain(2000, "refill turn wraps to the lowest request");
     check_pool_latency("spill", latency);
+
+    test_spill_full_ring();
+    test_spill_under_load();
+  endtask
+
+  // A core reset first, so that every tenant quota is 0 and the reserve of slice 0 is free.
+  // Channel 1 of slice 0 spills one flit, whose refill takes the reserve and whose read data
+  // the memory holds back. Channel 0 then fills its local quota and its ring, and after its
+  // local flits have left, two more of its flits and one of channel 1 follow before the read
+  // data returns.
+  task automatic test_spill_full_ring();
+    int latency;
+    core_reset_assert();
+    wait_cycles(10);
+    core_reset_release();
+    mem_aw_ready_pct = 100;
+    mem_w_ready_pct = 100;
+    mem_ar_ready_pct = 100;
+    mem_b_delay_max = 0;
+    mem_r_delay_max = 1;
+    mem_r_gap_pct = 0;
+    set_rings(RING_BASE, 4);
+    configure_tenants(0);
+    set_channel(0, 0, 2, 0);
+    set_channel(0, 1, 0, 0);
+    set_enable(1);
+
+    mem_r_hold = 1;
+    send(0, 1, 1);
+    wait_port_sent(0, 1000, "full ring behind a held refill");
+    wait_cycles(100);
+
+    freeze(1);
+    send(0, 0, 24);
+    wait_port_sent(0, 1000, "full ring behind a held refill");
+    wait_cycles(100);
+    check_channel_status(0, 0, MODE_SPILL, 8, 8, 16, 16, "full ring behind a held refill");
+    freeze(0);
+    wait_received(0, 0, 8, 1000, "full ring behind a held refill");
+
+    send(0, 0, 2);
+    send(0, 1, 1);
+    wait_cycles(50);
+    mem_r_hold = 0;
+    drain(3000, "full ring behind a held refill");
+    check_pool_empty("full ring behind a held refill", 0);
+    check_pool_latency("full ring behind a held refill", latency);
+  endtask
+
+  // A burst of 80 flits against a local quota of 16 segments, with tenant quota 0 and the
+  // slice frozen, leaves 16 flits in DRAM. The producer then keeps up to 64 flits outstanding
+  // with the output always ready, which the local quota covers.
+  task automatic test_spill_under_load();
+    logic [31:0] data;
+    int latency;
+    int rate_in;
+    int rate_out;
+    core_reset_assert();
+    wait_cycles(10);
+    core_reset_release();
+    mem_b_delay_max = 4;
+    mem_r_delay_max = 4;
+    set_rings(RING_BASE, 4);
+    set_tenant_quota(1, 0);
+    set_channel(0, 0, 16, 1);
+    set_enable(1);
+
+    freeze(1);
+    send(0, 0, 64 + SPILL_BURST);
+    wait_port_sent(0, 1000, "spill under load");
+    wait_cycles(60);
+    reg_read(ch_status_address(0, 0), data);
+    if (data[13:12] != MODE_SPILL || int'(data[9:0]) + int'(data[31:16]) != 64 + SPILL_BURST || data[31:16] == 0)
+      fail($sformatf("spill under load: CH_STATUS[0][0] is %h after the burst, expected SPILL with %0d flits, some in DRAM",
+                     data, 64 + SPILL_BURST));
+    freeze(0);
+    generate_on(0, CHANNELS'(1), 64, 100);
+
+    wait_cycles(SPILL_SETTLE);
+    check_channel_status(0, 0, MODE_LOCAL, 0, 64, 0, 0, "spill under load, after settling");
+    open_window();
+    wait_cycles(SPILL_WINDOW);
+    window_open = 0;
+    rate_in = rate_per_kcycle(window_in[0]);
+    rate_out = rate_per_kcycle(window_out[0]);
+    $display("NOTE spill under load: %0d flits in and %0d out in %0d cycles", window_in[0], window_out[0],
+             window_cycles);
+    if (rate_in < SPILL_RATE_MIN || rate_out < SPILL_RATE_MIN)
+      fail($sformatf("spill under load: %0d flits in and %0d out per 1000 cycles, expected %0d or more",
+                     rate_in, rate_out, SPILL_RATE_MIN));
+    check_channel_status(0, 0, MODE_LOCAL, 0, 64, 0, 0, "spill under load, after the window");
+
+    generators_off();
+    drain(3000, "spill under load");
+    check_pool_empty("spill under load", 0);
+    check_pool_latency("spill under load", latency);
   endtask
 
   // CREDITS

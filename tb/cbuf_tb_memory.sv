@@ -54,6 +54,7 @@ module cbuf_tb_memory
   input  int                     b_delay_max,
   input  int                     r_delay_max,
   input  int                     r_gap_pct,
+  input  logic                   r_hold,           // take reads but send no R data
   input  int                     b_error_pct,
   input  int                     r_error_pct,
 
@@ -445,7 +446,7 @@ module cbuf_tb_memory
         bvalid <= 0;
         bresp <= RESP_OKAY;
       end
-      if (r_queue.size() > 0 && r_queue[0].due <= cycle && (r_held || !chance(r_gap_pct))) begin
+      if (r_queue.size() > 0 && r_queue[0].due <= cycle && (r_held || (!r_hold && !chance(r_gap_pct)))) begin
         rvalid <= 1;
         rdata <= r_queue[0].data;
         rresp <= r_queue[0].resp;
