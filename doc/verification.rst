@@ -131,7 +131,7 @@ Runs
    * - ``+test=reset_lite``
      - local, pool and spill traffic with random back-pressure and credits,
        ``rst_axil_n`` three times (a write in flight, a read in flight, idle),
-       then 24 times while the core finishes a ``CH_CFG`` write, with a
+       then 24 times just after a ``CH_CFG`` write is taken, with a
        ``TENANT_QUOTA`` read or write offered across the release
      - traffic and credit messages go on during the reset, no response to a
        dropped request, registers keep their values, first-cycle acceptance,
@@ -266,39 +266,40 @@ pair.
 The spill run ends with two phases that start from ``rst_n``, so that every
 tenant quota is 0 and the refill reserve of slice 0 is free. In the first,
 channel 1 of slice 0 (local quota 0) spills one flit, and the memory takes the
-refill read and holds its data back. With the slice frozen, channel 0 (local
-quota 2) takes 24 flits, of which 16 spill and fill its ring, and
-``CH_STATUS`` must show 8 readable and 16 in DRAM. Once the 8 local flits have
-left, two more flits of channel 0 and one of channel 1 are offered, and 50
-cycles later the memory returns the read data. All 21 flits must then leave,
-in order for each channel, within the drain time-out of 3000 cycles. A flit
-that finds its ring full may wait only at the input (interface specification,
-section Fabric ports), so the later flit of channel 1 and the refill that
-channel 0 needs must not wait behind it.
+refill read and holds its data back. With the output and ``crd_ready`` held
+low, channel 0 (local quota 2) takes 24 flits, of which 16 spill and fill its
+ring, and ``CH_STATUS`` must show 8 readable and 16 in DRAM. Once both are high
+again and the 8 local flits have left, two more flits of channel 0 and one of
+channel 1 are offered, and 50 cycles later the memory returns the read data.
+All 21 flits must then leave, in order for each channel, within the drain
+time-out of 3000 cycles. A flit that finds its ring full waits at the input
+(interface specification, section Fabric ports), which stalls the port but must
+not stop the refill that frees the ring.
 
-In the second, channel 0 of slice 0 has a local quota of 16 segments and
-tenant quota 0. With the slice frozen it takes 80 flits, of which 16 spill.
-The slice is then released, and the producer offers a flit to the channel in
+In the second, channel 0 of slice 0 has a local quota of 16 segments and tenant
+quota 0. With the output and ``crd_ready`` held low it takes 80 flits, of which
+16 spill. Both then go high, and the producer offers a flit to the channel in
 every cycle in which it has fewer than 64 flits outstanding, which the local
 quota covers. The interface specification, section Fabric ports, bounds the
 time after which the slice takes and gives one flit a cycle again. With one
 channel in SPILL mode, 16 flits in DRAM and a memory latency of 8 cycles (the
 memory model's delay of at most 4 cycles, after up to four write beats) the
-bound is 796 cycles, which the bench counts from the release, later than the
-last write to DRAM. From then on ``CH_STATUS`` must show LOCAL mode and nothing
-in DRAM, at the start and at the end of a window of 4000 cycles, and the port
-must take and give at least 990 flits per 1000 cycles in the window.
+bound is 796 cycles, which the bench counts from the cycle in which both go
+high, later than the last write to DRAM. From then on ``CH_STATUS`` must show
+LOCAL mode and nothing in DRAM, at the start and at the end of a window of 4000
+cycles, and the port must take and give at least 990 flits per 1000 cycles in
+the window.
 
-The reset_lite run ends with ``rst_axil_n`` during a write of ``CH_CFG[1][3]``,
-whose access in the core outlasts its AXI4-Lite handshake. The write carries
-the register's present value, so the register reads the same whether or not the
-dropped write was applied. ``rst_axil_n`` is first sampled low 0 to 5
-``clk_axil`` edges after the edge that takes the write, and stays low for one or
-two edges. At 0 it falls as soon as the readies show that the next edge would
-take the write. ``TENANT_QUOTA[4]`` holds 0x11, and a read of it, or a write
-of 0x22, is offered in the last cycle of the reset. It must be taken no later
-than the edge after the release and answered with OKAY, and the read must
-return 0x11 and the write must read back as 0x22.
+The reset_lite run ends with ``rst_axil_n`` shortly after a write of
+``CH_CFG[1][3]`` is taken. The write carries the register's present value, so
+the register reads the same whether or not the dropped write was applied.
+``rst_axil_n`` is first sampled low 0 to 5 ``clk_axil`` edges after the edge
+that takes the write, and stays low for one or two edges. At 0 it falls as
+soon as the readies show that the next edge would take the write.
+``TENANT_QUOTA[4]`` holds 0x11, and a read of it, or a write of 0x22, is
+offered in the last cycle of the reset. It must be taken no later than the
+edge after the release and answered with OKAY, and the read must return 0x11
+and the write must read back as 0x22.
 
 In the other runs only some channels ever hold two local segments at once, so
 the rest never read across a link of their own. The local run therefore starts
