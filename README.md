@@ -14,42 +14,23 @@ times in the top level (`mastic_cbuf`).
 
 ![Routed top level (top-r22), with the four slices as blocks](runs/top-r22-final.png)
 
-**Status: the slice is signed off, the top is not.** RTL freeze is declared
-at commit 902ac61, with the outline below (runs/rtl-freeze.rst). The slice
-on the frozen RTL (slice-r8, with the threshold-swap ECO of slice-r8-eco)
-passes the whole sign-off (SIGNOFF PASS, runs/slice-r8-eco.rst), rerun on
-its views with the supply pieces, and again at f9c4d30 with the current
-bench. The top on the frozen RTL is top-r22 (runs/top-r22.rst): top-r8b's
-detailed routes (runs/top-r8b.rst) repaired by the routed ECO in two passes,
-threshold swaps chosen from the sign-off's timing of the second pass
-(top-r15, runs/top-r15.rst), and a mending step on the extracted routes
-(runs/top-r19.rst, runs/top-r22.rst). Its whole sign-off (`signoff run
-signoff/mastic_cbuf.toml -j 6 --record`, runs/top-r22.rst) is SIGNOFF OPEN
-with 26 checks passing; routing, clocks and hold pass. Setup misses by 5.5 ps
-on 4 endpoints, the paths from `crd_ready` through the NE slice's
-feedthrough to three clock gates' enables. 105 slice input pins are over
-the 320 ps slew limit, worst 709 ps. Every miss is in signoff/pending.
-The drc check's M4.W.3 markers come from a limitation of the sign-off
-command (see below).
+**Status: neither level is signed off on the current RTL.** After the
+freeze (902ac61, runs/rtl-freeze.rst) the RTL was changed to repair three
+faults: a spilled flit that waited for ring room in the slice's shared
+overflow path and stopped the slice, a channel that never left SPILL under a
+steady producer, and an AXI4-Lite reset during a per-channel access that gave
+the next transaction the old answer. `POOL_LAT_MAX` now counts from the
+slice's request, and the pool read bound counted that way is not met: 16
+cycles in the bench's pool run against 9, so the runs pool, regs and
+reset_core fail, and coverage and mutants cannot run (signoff/pending). Both
+levels are being laid out again on this RTL (runs/layout-2.rst).
 
-The slice input slew misses show only since the slices' timing models carry
-a slew limit. Written by write_timing_model, they carried none, so the top
-was placed, routed and signed off (top-r15) with no limit at the slices'
-pins; top-r15 had 142 such pins. The models now carry the standard cells'
-320 ps (flow/common/model_limits.tcl). top-r22 is still the top placed
-against the old models (top-r8b's placement and routes, and the routed ECO's two passes), with its
-mending step run on the new ones. `make` from a clean checkout places the
-top against the new models instead, which gives top-r20's placement and not
-top-r22: that top repairs these nets at placement but is 50.9 ps short of
-setup at global routing (runs/top-r20.rst), and has not been routed.
-Root buffers at the clock ports and larger clock buffers,
-tried as part of the second pass, broke hold when their nets were routed
-again (runs/top-r14.rst).
-Copies of far clock gates and moves of far flops to nearer leaves, tried at
-the clock tree stage, cost 43 ps of setup at global routing
-(runs/top-cts-10.rst). A clock layer range and a tighter tree did not help
-either (runs/top-cts-11.rst).
-Figures that rest on the typical-only SRAM models are estimates.
+The frozen design's last layouts are the slice slice-r8-eco (SIGNOFF PASS,
+runs/slice-r8-eco.rst) and the top top-r22 (SIGNOFF OPEN with 26 checks
+passing, runs/top-r22.rst). They rebuild with the flow at 6391f4d, whose
+threshold-swap lists name cells of those netlists; the lists are kept in
+eco/frozen, and the flow's own lists start empty for the new layout. Figures that rest
+on the typical-only SRAM models are estimates.
 
 Outline at freeze: die 416 x 208 um, slice 146 x 98 um, routed slice
 utilization 53.8% (slice-r8), channels between slices 7.8 um.
@@ -60,7 +41,7 @@ Targets and results
 | target | specification | measured | run |
 |---|---|---|---|
 | stream throughput, lowest of eight directions | 1,000 flits per 1,000 cycles | 1,000 | signoff bench, `+test=workload`, slice-r8-eco sign-off |
-| pool read, request to egress pipeline | at most 9 cycles | 7 in the workload | same |
+| pool read, request to egress pipeline | at most 9 cycles | missed: 16 in the pool run, 13 in reset_core, 9 in the workload | bench at e8efe53 (`POOL_LAT_MAX` counted from the slice's request) |
 | dequeue to credit message | at most 7 cycles | 3 | same |
 | testbench runs | all pass | every run passes at both levels (11 runs) | sign-off of the slice at f9c4d30 and of top-r19 |
 | mutants caught | 85% of 30, 70% of 20 in control logic | top 29 of 30 (96.7%), 19 of 20 (95%); slice 27 of 30 (90%), 17 of 20 (85%) | top-r19 sign-off; slice sign-off at f9c4d30 |
@@ -95,12 +76,12 @@ with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3.
 
 The test command, which CI runs through `.ci/run`:
 
-    make ci
+    make -k ci
 
 It runs `signoff run signoff/mastic_cbuf.toml --only
 lock,design,bench,mutants,coverage`, the slice flow through global placement,
 the floorplan check, `signoff run --early` on both levels and the reference
-model's tests.
+model's tests. With `-k` every part runs when one fails.
 
 Other targets:
 
