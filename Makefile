@@ -42,21 +42,34 @@ own-checks: signoff-top
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels.
-# The SDC is the constraints' own, since the flow's copy carries the
-# repair's extra hold margins.
+# The SDC of each mode is written from the routed database with the
+# constraints read as the sign-off reads them, so that it needs none of the
+# sign-off's Tcl and counts its port delays from the registers that the
+# constraints chose. The flow's own SDC would carry the repair's extra hold
+# margins. The sessions' Liberty is set in scripts/signoff_extra.mk.
 VIEWS = build/views
+VIEWS_LOGS = build/handoff/views
+
+# handoff_sdc: level, results, constraints, SDC written, slice model stem
+handoff_sdc = HANDOFF_DESIGN=$(1) HANDOFF_ODB=$(2)/6_final.odb HANDOFF_SPEF=$(2)/6_final.spef \
+  HANDOFF_SDC=$(3) HANDOFF_CLOCKS=propagated HANDOFF_OUT=$(4) $(call handoff_libs,$(5)) \
+  openroad -exit -no_init -threads 1 flow/common/handoff_sdc.tcl > $(VIEWS_LOGS)/$(notdir $(4)).log 2>&1 || \
+  { tail -20 $(VIEWS_LOGS)/$(notdir $(4)).log; exit 1; }
+
 views: slice-abstract top-abstract
-	mkdir -p $(VIEWS)/cbuf_slice $(VIEWS)/mastic_cbuf
+	mkdir -p $(VIEWS)/cbuf_slice $(VIEWS)/mastic_cbuf $(VIEWS_LOGS)
 	cp $(SLICE_RESULTS)/6_final.gds $(VIEWS)/cbuf_slice/cbuf_slice.gds
 	cp $(SLICE_RESULTS)/cbuf_slice.lef $(foreach corner,WC TC BC,$(SLICE_RESULTS)/cbuf_slice_$(corner).lib) $(VIEWS)/cbuf_slice/
 	cp $(SLICE_RESULTS)/6_final.v $(VIEWS)/cbuf_slice/cbuf_slice.v
 	cp $(SLICE_RESULTS)/6_final.spef $(VIEWS)/cbuf_slice/cbuf_slice.spef
-	cp constraints/cbuf_slice.sdc constraints/cbuf_slice_shift.sdc $(VIEWS)/cbuf_slice/
+	$(call handoff_sdc,cbuf_slice,$(SLICE_RESULTS),constraints/cbuf_slice.sdc,$(VIEWS)/cbuf_slice/cbuf_slice.sdc)
+	$(call handoff_sdc,cbuf_slice,$(SLICE_RESULTS),constraints/cbuf_slice_shift.sdc,$(VIEWS)/cbuf_slice/cbuf_slice_shift.sdc)
 	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/mastic_cbuf/mastic_cbuf.gds
 	cp $(TOP_RESULTS)/mastic_cbuf.lef $(foreach corner,WC TC BC,$(TOP_RESULTS)/mastic_cbuf_$(corner).lib) $(VIEWS)/mastic_cbuf/
 	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/mastic_cbuf/mastic_cbuf.v
 	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/mastic_cbuf/mastic_cbuf.spef
-	cp constraints/mastic_cbuf.sdc constraints/mastic_cbuf_shift.sdc $(VIEWS)/mastic_cbuf/
+	$(call handoff_sdc,mastic_cbuf,$(TOP_RESULTS),constraints/mastic_cbuf.sdc,$(VIEWS)/mastic_cbuf/mastic_cbuf.sdc,$(SLICE_RESULTS)/cbuf_slice_)
+	$(call handoff_sdc,mastic_cbuf,$(TOP_RESULTS),constraints/mastic_cbuf_shift.sdc,$(VIEWS)/mastic_cbuf/mastic_cbuf_shift.sdc,$(SLICE_RESULTS)/cbuf_slice_)
 
 -include flow/flow.mk
 -include flow/top.mk

@@ -82,3 +82,33 @@ Summary
 Minimum input and output delays are 0 everywhere. In scan shift (10,000 ps)
 the ports keep the same shares of the period, and the feedthroughs keep their
 200 ps.
+
+Hand-off SDC
+------------
+
+The constraints of both levels source the sign-off command's Tcl and take
+their reference registers from it, so no other timing tool reads them as
+they stand. ``make views`` therefore writes one SDC for each level and mode
+from the routed database (``flow/common/handoff_sdc.tcl``). The script reads
+the constraints as the sign-off does, with the clock tree built and
+``scan_en`` held in the functional mode, and writes them out again with
+OpenSTA's ``write_sdc``. Every port delay is then a number against its
+clock, and its ``-reference_pin`` names the register that the constraints
+chose for that clock, the one nearest the mean arrival at SS, TT and FF
+together. A comment near the top of the file gives that register's latency
+at each corner, for a tool that cannot take a reference pin. The clocks are
+propagated, and times and loads are in ps and fF.
+
+The sign-off loads one corner a session and can choose a different register
+at each corner. A port path then gets another share of common clock path,
+so its slack can differ from the sign-off's, although the two registers
+arrive within a picosecond of each other. On the slice rebuilt at 49a525e
+the worst slack differed by at most 0.7 ps and a port path by up to 33.7 ps
+(an input at FF, with 296 ps of slack).
+
+``make check-handoff-sdc`` reads each of these files alone in a fresh
+``sta`` session with the view's Liberty, netlist and SPEF. At every corner,
+its worst setup and hold slack, overall and on the paths between ports and
+registers, must equal that of the constraints read from the routed database
+to within 0.1 ps. The slice's functional SDC with its clocks left ideal must
+fail the same comparison (``make check-handoff-sdc-selftest``).

@@ -83,6 +83,13 @@ the bus plan asks.
      - idle cells at most 15% of full load
      - 21.63 mW idle against 55.88 mW steady, 38.70% (fail)
      - both ``6_final``, extracted, typical corner
+   * - hand-off SDC
+     - ``check-handoff-sdc``
+     - worst setup and hold slack, overall and between ports and registers,
+       equal to the constraints' to 0.1 ps at SS, TT and FF
+     - slice, func and shift: every difference under 0.01 ps (pass). Top: not
+       run on a routed database
+     - slice ``6_final`` rebuilt at 49a525e, and its views
    * - four-state reset run
      - ``check-xprop``
      - no unknown control output after reset
@@ -133,6 +140,11 @@ databases, and failed on it with the line named in the table.
    * - ``check-flat-timing-selftest``
      - ``flat_period_cut.sed``: both periods 30% shorter
      - ``FAIL flat-timing func slow``, setup -570.1 ps
+   * - ``check-handoff-sdc-selftest``
+     - ``handoff_ideal_clocks.sed``: the slice's functional SDC without
+       ``set_propagated_clock``
+     - ``FAIL handoff-sdc cbuf_slice func``, hold at WC 39.9 ps against
+       15.8 ps
    * - ``check-idle-power-selftest``
      - ``power_idle_in_steady.awk``: the idle window taken from the end of
        the steady window

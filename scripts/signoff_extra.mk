@@ -235,3 +235,60 @@ check-idle-power-selftest: $(POWER_DIR)/steady.power
 	else \
 	  echo "idle power check accepted an idle window inside the steady window"; exit 1; \
 	fi
+
+# HAND-OFF SDC
+# Each SDC from make views, read alone in a fresh sta session with the view's
+# Liberty, netlist and SPEF, must give the worst setup and hold slack at every
+# corner that the constraints give on the routed database. Those are read as
+# the sign-off reads them, with the three corners in one session as in the
+# flow.
+HANDOFF_DIR ?= $(CURDIR)/build/handoff
+HANDOFF_CORNERS = WC TC BC
+HANDOFF_SEQ_LIBS = $(foreach corner,SS TT FF,$(patsubst $(KIT_LIBS)/%,$(FLAT_LIBERTY)/%,$(call kit_seq_libs,$(corner))))
+views: $(HANDOFF_SEQ_LIBS)
+
+# handoff_libs: the slice's timing model without its corner and .lib, for the top
+handoff_libs = HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+  HANDOFF_LIBS_WC="$(call timing_libs,SS) $(if $(1),$(1)WC.lib)" \
+  HANDOFF_LIBS_TC="$(call timing_libs,TT) $(if $(1),$(1)TC.lib)" \
+  HANDOFF_LIBS_BC="$(call timing_libs,FF) $(if $(1),$(1)BC.lib)"
+
+HANDOFF_RESULTS_cbuf_slice = $(SLICE_RESULTS)
+HANDOFF_RESULTS_mastic_cbuf = $(TOP_RESULTS)
+HANDOFF_MODEL_mastic_cbuf = $(VIEWS)/cbuf_slice/cbuf_slice_
+handoff_mode_sdc = $(if $(filter shift,$(2)),$(1)_shift,$(1)).sdc
+
+# handoff_check: level, mode, folder, hand-off SDC
+handoff_check = mkdir -p $(3) && rm -f $(3)/constraints.slack $(3)/handoff.slack && \
+  { HANDOFF_WAY=constraints HANDOFF_DESIGN=$(1) HANDOFF_MODE=$(2) HANDOFF_CLOCKS=propagated \
+      HANDOFF_ODB=$(HANDOFF_RESULTS_$(1))/6_final.odb HANDOFF_SPEF=$(HANDOFF_RESULTS_$(1))/6_final.spef \
+      HANDOFF_SDC=constraints/$(call handoff_mode_sdc,$(1),$(2)) HANDOFF_SLACK=$(3)/constraints.slack \
+      $(call handoff_libs,$(HANDOFF_MODEL_$(1))) \
+      openroad -exit -no_init -threads 1 scripts/handoff_sdc/slack.tcl > $(3)/constraints.log 2>&1 & \
+    HANDOFF_WAY=handoff HANDOFF_DESIGN=$(1) HANDOFF_MODE=$(2) \
+      HANDOFF_NETLIST=$(VIEWS)/$(1)/$(1).v HANDOFF_SPEF=$(VIEWS)/$(1)/$(1).spef \
+      HANDOFF_SDC=$(4) HANDOFF_SLACK=$(3)/handoff.slack $(call handoff_libs,$(HANDOFF_MODEL_$(1))) \
+      $(STA) scripts/handoff_sdc/slack.tcl > $(3)/handoff.log 2>&1 & wait; } ; \
+  tclsh scripts/handoff_sdc/compare.tcl $(1) $(2) $(3)/constraints.slack $(3)/handoff.slack
+
+HANDOFF_LEVELS ?= cbuf_slice mastic_cbuf
+.PHONY: check-handoff-sdc check-handoff-sdc-selftest
+check-handoff-sdc: $(HANDOFF_SEQ_LIBS)
+	@failed=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,\
+	  { $(call handoff_check,$(level),$(mode),$(HANDOFF_DIR)/$(level)/$(mode),$(VIEWS)/$(level)/$(call handoff_mode_sdc,$(level),$(mode))); } || failed=1;)) \
+	exit $$failed
+
+# The slice's functional SDC with its clocks left ideal must fail.
+HANDOFF_SELFTEST = $(HANDOFF_DIR)/selftest
+check-handoff-sdc-selftest: $(HANDOFF_SEQ_LIBS)
+	mkdir -p $(HANDOFF_SELFTEST)
+	sed -f tests/cases/handoff_ideal_clocks.sed $(VIEWS)/cbuf_slice/cbuf_slice.sdc > $(HANDOFF_SELFTEST)/cbuf_slice.sdc
+	! cmp -s $(VIEWS)/cbuf_slice/cbuf_slice.sdc $(HANDOFF_SELFTEST)/cbuf_slice.sdc
+	$(call handoff_check,cbuf_slice,func,$(HANDOFF_SELFTEST),$(HANDOFF_SELFTEST)/cbuf_slice.sdc) > $(HANDOFF_SELFTEST)/compare.log; \
+	status=$$?; cat $(HANDOFF_SELFTEST)/compare.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL handoff-sdc cbuf_slice func: [a-z_]* at [A-Z]* is' $(HANDOFF_SELFTEST)/compare.log; then \
+	  echo "hand-off SDC check rejects the slice's SDC with ideal clocks"; \
+	else \
+	  echo "hand-off SDC check accepted the slice's SDC with ideal clocks"; exit 1; \
+	fi

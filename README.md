@@ -109,13 +109,14 @@ Other targets:
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-abstract` | slice flow stages, with the ECO's threshold swaps (flow/cbuf_slice/eco.tcl) before fill, and its views (8 threads) |
 | `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-abstract` | top flow stages, with the routed ECO in two passes, its threshold swaps and the mending step before fill (flow/mastic_cbuf/eco_route.tcl, eco_mend.tcl), and its views (6 threads); `TOP_ECO_MEND=0` leaves out the mending step, and `TOP_ROUTED_ECO=0` runs top-r8b's threshold swaps alone (flow/mastic_cbuf/eco_swaps.tcl) |
 | `make signoff` | both levels from their sources to GDS, `signoff run` at each level, then the own checks |
-| `make views` | hand-off views of both levels in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make views` | hand-off views of both levels in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and an SDC for each mode (`LEVEL.sdc`, `LEVEL_shift.sdc`) that a plain STA session reads on its own (doc/budgets.rst, section Hand-off SDC) |
 | `make top-power-sources` | the top's feed points for the `[power]` table of its sign-off configuration |
 | `make model` | Murphi models of the channel protocol and the slice pipeline (about 8 minutes) |
 | `make model-test` | reference model cases |
 | `make check-xprop` | four-state reset simulation in Icarus |
 | `make check-scan-shift`, `check-latency` | scan shift through every chain, and both latency bounds, on the netlists |
 | `make check-flat-timing`, `check-idle-power` | flat timing of both levels with extracted parasitics, idle against full-load cell power |
+| `make check-handoff-sdc` | each hand-off SDC read alone against the constraints read as the flow reads them |
 | `make check-vt`, `check-outline`, `check-bus-plan`, `check-floorplan` | SLVT share, utilization and channels, bus plan, floorplan |
 | `make check-nested-drc` | the flow deck's M4 rules on the top GDS with the nested register files' supply bars drawn, in place of the sign-off's drc for those markers |
 | `make check-selftest` and the `-selftest`/`-bad` targets | each own check on a bad input, expected to fail |
