@@ -61,6 +61,7 @@ module cbuf_credit
     logic               queued;
     logic               push;
     logic               pop;
+    logic [INDEX_W:0]   count_taken;
 
     assign queued = (count != '0);
     assign next_valid[s] = queued | event_valid[s];
@@ -68,6 +69,10 @@ module cbuf_credit
     assign pop = load & queued;
     assign push = event_valid[s] & !(load & !queued);
     assign count_next = count + (INDEX_W+1)'(push) - (INDEX_W+1)'(pop);
+
+    // Count after a cycle in which the message is taken. crd_ready arrives
+    // late through a slice's feedthrough, so it only selects the hold below.
+    assign count_taken = count + (INDEX_W+1)'(event_valid[s] & queued) - (INDEX_W+1)'(queued);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -77,7 +82,7 @@ module cbuf_credit
         crd_hold[s] <= 1'b0;
       end else begin
         count <= count_next;
-        crd_hold[s] <= !crd_ready | (count_next != '0);
+        crd_hold[s] <= !crd_ready | (count_taken != '0);
         if (push) begin
           tail <= tail + INDEX_W'(1);
         end
@@ -87,8 +92,10 @@ module cbuf_credit
       end
     end
 
+    // The free entry at the tail is written with every event, so that its
+    // clock gate does not wait for crd_ready. The tail moves only on a push.
     always_ff @(posedge clk) begin
-      if (push) begin
+      if (event_valid[s]) begin
         entry[tail] <= event_channel[s];
       end
     end

@@ -11,6 +11,13 @@ yosys rename -wire
 opt -purge
 
 # CLOCK GATES
+# Flops named in CLOCK_GATE_UNGATED keep their enable as a mux, because an
+# enable that arrives late from a port cannot meet a gate's early clock.
+set ungated [env_var_or_empty CLOCK_GATE_UNGATED]
+if {[llength $ungated]} {
+  dffunmap -ce-only {*}[lmap pattern $ungated {string cat c: $pattern}]
+}
+
 # Only flops whose enable already contains the reset are gated, because
 # clockgate skips a reset that overrides the enable. The test enable is tied
 # low here and joined to scan_en by the scan swap after floorplan.
