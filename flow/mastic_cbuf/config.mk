@@ -52,9 +52,9 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
 export CLOCK_GATE_MIN_FLOPS = 4
-# The credit message register loads on crd_ready, whose port budget leaves no
-# room for a clock gate's early clock.
-export CLOCK_GATE_UNGATED = u_credit.lane_channel*
+# The credit message register (its flops are named after crd_data) loads on
+# crd_ready, whose port budget leaves no room for a clock gate's early clock.
+export CLOCK_GATE_UNGATED = u_credit.crd_data*
 
 # FLOORPLAN
 # A 416 by 208 um die: four 146 by 98 um slices, 2 um from the edges, around a
