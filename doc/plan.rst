@@ -502,5 +502,8 @@ Register banks are gated by inferred clock gates, and the station groups of the
 long buses by gates near the clock root. Every gate's test enable is
 ``scan_en``, so that shift reaches every flop, and every functional enable
 includes its domain's reset, so that a synchronous reset reaches gated
-registers. Full scan uses ASAP7 scan flops in four chains in each slice and
-four at the top, one of them on ``clk_axil``.
+registers. The credit message register is not gated: it loads on
+``crd_ready``, which arrives late through the NE slice's feedthrough, and a
+gate's clock comes earlier than a register's by the latency of the gate and
+its branch of the tree. Full scan uses ASAP7 scan flops in four chains in each
+slice and four at the top, one of them on ``clk_axil``.
