@@ -22,7 +22,7 @@ SLICE_RESULTS = $(SLICE_WORK)/results/asap7/cbuf_slice/base
 SLICE_CORES ?= 8
 # The ECO on the routed database is set here rather than in the slice's
 # configuration, whose every change redoes the slice from its floorplan.
-SLICE_ECO = $(CURDIR)/flow/cbuf_slice/eco.tcl
+SLICE_ECO = $(CURDIR)/flow/cbuf_slice/eco_swaps.tcl
 # The views give the supply straps in 2 um pieces (flow/common/supply_pieces.tcl).
 SLICE_FLOW = $(ORFS) NUM_CORES=$(SLICE_CORES) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) \
   PRE_FILLCELL_TCL=$(SLICE_ECO) SUPPLY_PIECE_UM=2.0 SUPPLY_PIECE_OVERLAP_UM=0.6

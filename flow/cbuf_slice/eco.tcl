@@ -1,15 +1,13 @@
 # THRESHOLD SWAPS
-# The last misses of the routed slice are mended by threshold swaps alone.
-# A swap keeps the cell's outline, pins and wires, so nothing is rerouted and
-# the extracted parasitics stay valid. Rerouting the nets of a resized or
-# buffered cell did not converge, and the resizer's own swaps released the
-# wires of their nets. Each swap is chosen from the sign-off timing of the
-# routed slice (scripts/eco/vt_swaps.tcl) and tried in a fresh timing session
-# at SS, TT and FF in both modes. A cell that is missing or has another master
-# stops the stage, since the list then no longer fits the database. The list
-# is empty until the layout's sign-off timing asks for swaps.
-set swaps {
-}
+# Sourced by the generated swap list (eco_swaps.tcl) ahead of fill. The last
+# misses of the routed slice are mended by threshold swaps alone. A swap keeps
+# the cell's outline, pins and wires, so nothing is rerouted and the extracted
+# parasitics stay valid. Rerouting the nets of a resized or buffered cell did
+# not converge, and the resizer's own swaps released the wires of their nets.
+# Each swap is chosen from the sign-off timing of the routed slice and checked
+# in fresh timing sessions at SS, TT and FF in both modes. A cell that is
+# missing or has another master stops the stage, since the list then no
+# longer fits the database.
 
 set block [ord::get_db_block]
 set unrouted_before 0

@@ -1,4 +1,4 @@
-# Threshold swaps for the routed top, tried in a timing session of one
+# Threshold swaps for a routed level, tried in a timing session of one
 # sign-off corner and mode. Run with openroad -no_init -exit:
 #   ECO_FROM     sta.tcl of a sign-off timing folder (libraries, database,
 #                parasitics and mode are taken from it)
@@ -15,7 +15,7 @@
 namespace eval ::so {}
 set source_file [open $::env(ECO_FROM)]
 foreach line [split [read $source_file] \n] {
-  if {[regexp {^set ::so::(libs|odb|spef|vars|root) } $line]} {
+  if {[regexp {^set ::so::(libs|odb|spef|vars|root|sdc) } $line]} {
     eval $line
   }
 }
@@ -48,7 +48,9 @@ foreach command {port_ext_pin_cap port_ext_wire_cap} {
   proc ::sta::set_$command {port args} [format {if {[port_direction $port] ni {power ground}} { real_%s $port {*}$args }} $command]
 }
 cd $::so::root
-source constraints/mastic_cbuf.sdc
+foreach sdc_file $::so::sdc {
+  source $sdc_file
+}
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock
@@ -119,7 +121,8 @@ switch $step {
         set master [[$inst liberty_cell] name]
         if {[regexp {^(clkbuf|delaybuf|clkload)|clock_} $name] || [string match ICG* $master]
             || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]
-            || [dict exists $picked $name] || $name in $applied} {
+            || [dict exists $picked $name] || $name in $applied
+            || [[sta::sta_to_db_inst $inst] isDoNotTouch]} {
           continue
         }
         dict set picked $name [list $master ${stem}SL]
@@ -143,7 +146,8 @@ switch $step {
         set master [[$inst liberty_cell] name]
         if {[regexp {^(clkbuf|delaybuf|clkload)|clock_} $name] || [regexp {^(ICG|SDF|DFF|DHL|DLL)} $master]
             || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]
-            || [dict exists $picked $name] || [lsearch -exact $applied $name] >= 0} {
+            || [dict exists $picked $name] || [lsearch -exact $applied $name] >= 0
+            || [[sta::sta_to_db_inst $inst] isDoNotTouch]} {
           continue
         }
         dict set picked $name [list $master $stem[expr {$vt eq "SL" ? "L" : "R"}]]
@@ -175,7 +179,8 @@ switch $step {
         set master [[$inst liberty_cell] name]
         if {[regexp {^(clkbuf|delaybuf|clkload)|clock_} $name] || [string match ICG* $master]
             || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]
-            || [dict exists $picked $name] || [lsearch -exact $applied $name] >= 0} {
+            || [dict exists $picked $name] || [lsearch -exact $applied $name] >= 0
+            || [[sta::sta_to_db_inst $inst] isDoNotTouch]} {
           continue
         }
         dict set picked $name [list $master ${stem}SL]
