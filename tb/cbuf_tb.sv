@@ -47,11 +47,14 @@ module cbuf_tb;
   localparam int POOL_WRITE_FILL = 8;                 // flits taken before the write queue is full
   localparam int POOL_WRITE_SLACK = 10;
   localparam int POOL_BACKLOG = 100;                  // flits that each slice reads while the writes wait
-  // Bound on the return to one flit a cycle after a spill, for one channel in SPILL mode
+  // Bound on the return to one flit a cycle after a spill
   localparam int SPILL_LATENCY = 8;                   // memory latency with 4 cycles of delay at most
   localparam int SPILL_BURST = 16;                    // flits in DRAM after the burst
-  localparam int SPILL_SETTLE = SPILL_LATENCY + 300 + (SPILL_BURST + 3) / 4 * (4 * SPILL_LATENCY + 10 + 80);
+  localparam int SPILL_CHANNELS = 4;                  // one channel of each slice in SPILL mode
+  localparam int SPILL_SETTLE = SPILL_LATENCY + 300
+                                + (SPILL_BURST + 3) / 4 * (4 * SPILL_LATENCY + 10 * SPILL_CHANNELS + 80);
   localparam int SPILL_WINDOW = 4000;
+  localparam int RING_FLITS = 16;                     // ring size at RING_LOG2 4
   localparam int SPILL_RATE_MIN = 990;                // flits per 1000 cycles each way once SPILL has ended
 
   // CLOCKS AND RESETS
@@ -1504,6 +1507,19 @@ module cbuf_tb;
     end
   endtask
 
+  task automatic wait_sent(int port, int channel, int count, int timeout, string what);
+    int waited;
+    waited = 0;
+    while (sent[port][channel] < count) begin
+      @(posedge clk);
+      if (++waited > timeout) begin
+        fail($sformatf("%s: slice %0d took %0d flits of channel %0d, expected %0d", what, port,
+                       sent[port][channel], channel, count));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_offered(int port, int timeout, string what);
     int waited;
     waited = 0;
@@ -2805,17 +2821,43 @@ module cbuf_tb;
     send(0, 1, 1);
     wait_cycles(50);
     mem_r_hold = 0;
+    top_up(0, 0);
+    top_up(0, 1);
     drain(3000, "full ring behind a held refill");
     check_pool_empty("full ring behind a held refill", 0);
+
+    // Every ring full in turn, one channel of each slice at a time. The flit after the ring's
+    // last one is taken into the slice's input and must wait there, and the one after it at
+    // the port.
+    for (int port = 0; port < PORTS; port++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        set_channel(port, channel, 0, 0);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      int earlier [PORTS];
+      mem_r_hold = 1;
+      for (int port = 0; port < PORTS; port++) begin
+        earlier[port] = sent[port][channel];
+        send(port, channel, RING_FLITS + 2);
+      end
+      for (int port = 0; port < PORTS; port++)
+        wait_sent(port, channel, earlier[port] + RING_FLITS, 1000, "every ring full");
+      wait_cycles(60);
+      for (int port = 0; port < PORTS; port++)
+        check_channel_status(port, channel, MODE_SPILL, 0, 0, RING_FLITS, RING_FLITS, "every ring full");
+      mem_r_hold = 0;
+      drain(3000, "every ring full");
+    end
+    check_pool_empty("every ring full", 0);
     check_pool_latency("full ring behind a held refill", latency);
   endtask
 
-  // A burst of 80 flits against a local quota of 16 segments, with tenant quota 0 and the
-  // slice frozen, leaves 16 flits in DRAM. The producer then keeps up to 64 flits outstanding
-  // with the output always ready, which the local quota covers.
+  // A burst of 80 flits against a local quota of 16 segments on channel 0 of every slice, with
+  // tenant quota 0 and the block frozen, leaves 16 flits of each in DRAM. Each producer then
+  // keeps up to 64 flits outstanding with the output always ready, which the local quota covers.
   task automatic test_spill_under_load();
     logic [31:0] data;
     int latency;
+    int beats;
     int rate_in;
     int rate_out;
     core_reset_assert();
@@ -2825,33 +2867,48 @@ module cbuf_tb;
     mem_r_delay_max = 4;
     set_rings(RING_BASE, 4);
     set_tenant_quota(1, 0);
-    set_channel(0, 0, 16, 1);
+    for (int port = 0; port < PORTS; port++)
+      set_channel(port, 0, 16, 1);
     set_enable(1);
 
     freeze(1);
-    send(0, 0, 64 + SPILL_BURST);
-    wait_port_sent(0, 1000, "spill under load");
+    beats = mem_write_beats;
+    for (int port = 0; port < PORTS; port++)
+      send(port, 0, 64 + SPILL_BURST);
+    for (int port = 0; port < PORTS; port++)
+      wait_port_sent(port, 1000, "spill under load");
+    for (int waited = 0; mem_write_beats - beats < SPILL_CHANNELS * SPILL_BURST && waited < 1000; waited++)
+      wait_cycles(1);
     wait_cycles(60);
-    reg_read(ch_status_address(0, 0), data);
-    if (data[13:12] != MODE_SPILL || int'(data[9:0]) + int'(data[31:16]) != 64 + SPILL_BURST || data[31:16] == 0)
-      fail($sformatf("spill under load: CH_STATUS[0][0] is %h after the burst, expected SPILL with %0d flits, some in DRAM",
-                     data, 64 + SPILL_BURST));
+    for (int port = 0; port < PORTS; port++) begin
+      reg_read(ch_status_address(port, 0), data);
+      if (data[13:12] != MODE_SPILL || int'(data[9:0]) + int'(data[31:16]) != 64 + SPILL_BURST || data[31:16] == 0)
+        fail($sformatf("spill under load: CH_STATUS[%0d][0] is %h after the burst, expected SPILL with %0d flits, some in DRAM",
+                       port, data, 64 + SPILL_BURST));
+    end
+    if (mem_write_beats - beats != SPILL_CHANNELS * SPILL_BURST)
+      fail($sformatf("spill under load: %0d flits written to DRAM, expected %0d", mem_write_beats - beats,
+                     SPILL_CHANNELS * SPILL_BURST));
     freeze(0);
-    generate_on(0, CHANNELS'(1), 64, 100);
+    for (int port = 0; port < PORTS; port++)
+      generate_on(port, CHANNELS'(1), 64, 100);
 
     wait_cycles(SPILL_SETTLE);
-    check_channel_status(0, 0, MODE_LOCAL, 0, 64, 0, 0, "spill under load, after settling");
+    for (int port = 0; port < PORTS; port++)
+      check_channel_status(port, 0, MODE_LOCAL, 0, 64, 0, 0, "spill under load, after settling");
     open_window();
     wait_cycles(SPILL_WINDOW);
     window_open = 0;
-    rate_in = rate_per_kcycle(window_in[0]);
-    rate_out = rate_per_kcycle(window_out[0]);
-    $display("NOTE spill under load: %0d flits in and %0d out in %0d cycles", window_in[0], window_out[0],
-             window_cycles);
-    if (rate_in < SPILL_RATE_MIN || rate_out < SPILL_RATE_MIN)
-      fail($sformatf("spill under load: %0d flits in and %0d out per 1000 cycles, expected %0d or more",
-                     rate_in, rate_out, SPILL_RATE_MIN));
-    check_channel_status(0, 0, MODE_LOCAL, 0, 64, 0, 0, "spill under load, after the window");
+    for (int port = 0; port < PORTS; port++) begin
+      rate_in = rate_per_kcycle(window_in[port]);
+      rate_out = rate_per_kcycle(window_out[port]);
+      $display("NOTE spill under load: fab%0d %0d flits in and %0d out in %0d cycles", port, window_in[port],
+               window_out[port], window_cycles);
+      if (rate_in < SPILL_RATE_MIN || rate_out < SPILL_RATE_MIN)
+        fail($sformatf("spill under load: fab%0d %0d flits in and %0d out per 1000 cycles, expected %0d or more",
+                       port, rate_in, rate_out, SPILL_RATE_MIN));
+      check_channel_status(port, 0, MODE_LOCAL, 0, 64, 0, 0, "spill under load, after the window");
+    end
 
     generators_off();
     drain(3000, "spill under load");
