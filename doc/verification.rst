@@ -192,13 +192,16 @@ Runs
        flits spilled on every channel of every slice, then slice 3 channel 0
        and after it slice 2 channel 10 spilling alone, and again with channel
        11, then after ``rst_n`` a channel that fills its ring while another
-       holds the reserve with its read data held back, and after another
-       ``rst_n`` a burst that spills followed by traffic at the port's rate
+       holds the reserve with its read data held back, and every channel of
+       every slice filling its ring in turn with read data held back, and
+       after another ``rst_n`` a burst that spills on every slice followed by
+       traffic at the ports' rate
      - order and data through DRAM, ring addresses, the read-after-response
        and write-after-read-data rules in the memory model, mode and counts in
        ``CH_STATUS`` at each step, POOL mode once the refilled segment is full
        and no DRAM write after it, pool accounting, every flit out after a
-       full ring, LOCAL mode and one flit a cycle after a spill
+       full ring, no flit spilled past a full ring on any channel, LOCAL mode
+       and one flit a cycle on every port after a spill
      - R3, R4, R14, S1, S5, model 3, 4, 5, 6, 8, 10
    * - ``+test=credit``
      - full load on eight local channels of every slice, 12 bursts of
@@ -274,19 +277,30 @@ time-out of 3000 cycles. A flit that finds its ring full waits at the input
 (interface specification, section Fabric ports), which stalls the port but must
 not stop the refill that frees the ring.
 
-In the second, channel 0 of slice 0 has a local quota of 16 segments and tenant
-quota 0. With the output and ``crd_ready`` held low it takes 80 flits, of which
-16 spill. Both then go high, and the producer offers a flit to the channel in
+The same phase then fills every ring of the block. Channels 0 and 1 of slice 0
+are topped up to whole segments and drained, every channel gets local quota 0,
+and in 16 rounds channel c of every slice is offered 18 flits while the
+memory holds all read data back. Nothing can come back to the pool, so 16 flits
+spill and the next one must wait at the head of the slice's input. After 60
+cycles ``CH_STATUS`` of each of the four channels must show SPILL mode, nothing
+readable and exactly 16 flits in DRAM, and a flit spilled past the full ring
+shows in the memory model as a write over an unread slot. The read data is then
+released and the block drains before the next round.
+
+In the second, channel 0 of every slice has a local quota of 16 segments and
+tenant quota 0. With the outputs and ``crd_ready`` held low each takes 80
+flits, of which 16 spill, and the bench waits until the memory has taken all 64
+writes. Both then go high, and each producer offers a flit to its channel in
 every cycle in which it has fewer than 64 flits outstanding, which the local
 quota covers. The interface specification, section Fabric ports, bounds the
-time after which the slice takes and gives one flit a cycle again. With one
-channel in SPILL mode, 16 flits in DRAM and a memory latency of 8 cycles (the
-memory model's delay of at most 4 cycles, after up to four write beats) the
-bound is 796 cycles, which the bench counts from the cycle in which both go
-high, later than the last write to DRAM. From then on ``CH_STATUS`` must show
-LOCAL mode and nothing in DRAM, at the start and at the end of a window of 4000
-cycles, and the port must take and give at least 990 flits per 1000 cycles in
-the window.
+time after which a slice takes and gives one flit a cycle again. With four
+channels in SPILL mode, 16 flits of each in DRAM and a memory latency of 8
+cycles (the memory model's delay of at most 4 cycles, after up to four write
+beats) the bound is 916 cycles, which the bench counts from the cycle in which
+both go high, later than the last write to DRAM. From then on ``CH_STATUS`` of
+every channel 0 must show LOCAL mode and nothing in DRAM, at the start and at
+the end of a window of 4000 cycles, and every port must take and give at least
+990 flits per 1000 cycles in the window.
 
 The reset_lite run ends with ``rst_axil_n`` shortly after a write of
 ``CH_CFG[1][3]`` is taken. The write carries the register's present value, so
