@@ -4,22 +4,22 @@ cbuf_slice,bench_cycles,9058
 cbuf_slice,bench_flits_per_kcycle,1000
 cbuf_slice,bench_idle_end_ns,9308
 cbuf_slice,bench_idle_start_ns,6956
-cbuf_slice,bench_pool_read_cycles,7
+cbuf_slice,bench_pool_read_cycles,9
 cbuf_slice,bench_steady_end_ns,6936
 cbuf_slice,bench_steady_start_ns,2232
-cbuf_slice,cell_area_um2,5289.38
+cbuf_slice,cell_area_um2,5289.7
 cbuf_slice,core_area_um2,14145.5
 cbuf_slice,die_area_um2,14308
 cbuf_slice,excepted_endpoints,928
 cbuf_slice,exceptions,6
-cbuf_slice,hold_slack_ns,0.003289
+cbuf_slice,hold_slack_ns,0.000399
 cbuf_slice,max_delays_ns,0.2
 cbuf_slice,period_ns,1.176
-cbuf_slice,power_mw,78.6606
-cbuf_slice,setup_slack_ns,0.003241
-cbuf_slice,synth_cells,27224
-cbuf_slice,timed_endpoints,32240
-cbuf_slice,wire_length_um,396146
+cbuf_slice,power_mw,78.5226
+cbuf_slice,setup_slack_ns,0.001058
+cbuf_slice,synth_cells,27486
+cbuf_slice,timed_endpoints,32244
+cbuf_slice,wire_length_um,397238
 mastic_cbuf,bench_credit_cycles,3
 mastic_cbuf,bench_cycles,9058
 mastic_cbuf,bench_flits_per_kcycle,1000
