@@ -1,0 +1,133 @@
+Layout 2: both levels on the repaired RTL
+=========================================
+
+Layout 2 lays out both levels once more, after these changes to the frozen
+RTL:
+
+* a spilled flit waits at the slice input once its channel's spill count
+  reaches the ring size, and a spilling channel whose local quota has room
+  holds its new flits at the input until its DRAM part has drained, then
+  returns to LOCAL (3c6ac29 to 301a9c5);
+* the AXI4-Lite side keeps a request that the register block has started
+  through ``rst_axil_n`` and drops its answer (3405af3);
+* ``POOL_LAT_MAX`` counts from the slice's request (4fa2533);
+* the credit aggregator keeps ``crd_ready`` off every clock gate's enable
+  (663d0dc, 4f99b11), see the top below.
+
+The slice gains one input, ``cfg_ring_log2`` (4 bits), under the ``cfg_*``
+pin group. The frozen design's threshold-swap lists name cells of the old
+netlists, so they moved to eco/frozen (2d7f46c), and the flow's lists start
+empty.
+
+The machine was new at the start of this work, with an empty build folder.
+The frozen design's slice was rebuilt first from 49a525e (``make
+slice-abstract``, 8 threads) and its top taken to global routing (top-r23,
+below), to see top-r20's timing again on this machine.
+
+Slice (slice-r9)
+----------------
+
+``make slice-abstract`` at 2d7f46c, 8 threads, from synthesis. Detailed
+routing reached 0 violations in its eighth iteration. The first sign-off
+(``signoff run signoff/cbuf_slice.toml -j 6``) missed setup by 2.0 ps on 2
+endpoints, the same path as slice-r8's, ``ovf_ready`` through its input
+buffer to a clock gate's enable::
+
+  FAIL  slack        35 of 36 items passed
+        fail setup/func/SS: -0.001961 ns (at least 0), ovf_ready to _45124_/ENA;
+        2 of 15040 endpoints miss, by 0.003443 ns in all
+
+The ECO is the one of slice-r8-eco: threshold swaps alone, which keep every
+wire. scripts/eco/vt_swaps.tcl picked 18 L or R cells on the setup paths
+under 10 ps at SS in mode func and wrote them as flow/cbuf_slice/eco_swaps.tcl
+(4790570). In its timing sessions the swaps left no swapped cell on a hold
+path under 0 ps at SS, TT or FF in either mode. The script now reads the
+level's constraints from the sign-off folder and leaves dont-touch cells (the
+feedthrough repeaters) alone. The slice was rerun from fill
+(``make slice-abstract`` with 5_3 onwards removed) and signed off again with
+``--record`` at 5fbe8af::
+
+  SIGNOFF OPEN cbuf_slice (not signed off): 23 passed; open: bench, coverage,
+  mutants, gatesim
+  PASS  slack        36 of 36: setup/func/SS +0.00451 ns (ovf_ready to a gate),
+                     output_setup/func/SS +0.001058 ns (ft_col_i[105] to ft_col_o[105])
+  PASS  electrical   13 of 13: slew/func/SS worst 0.2908 ns
+  PASS  ir           VDD 0.279 %, VSS 0.266 % (at most 0.6)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-r8-eco
+     - slice-r9
+   * - setup at SS (sign-off)
+     - +3.2 ps
+     - +1.1 ps (feedthrough), +4.5 ps (registers)
+   * - hold at FF (sign-off)
+     - +3.3 ps
+     - +0.4 ps
+   * - cells, placed
+     - 33,641
+     - 33,676
+   * - cell area
+     - 5,289.4 um2
+     - 5,289.7 um2
+   * - SLVT share
+     - 6.5%
+     - 7.3%
+   * - utilization
+     - 53.8%
+     - 53.8%
+   * - static IR drop, VDD and VSS
+     - 0.29% and 0.26%
+     - 0.28% and 0.27%
+
+The open checks all come from one design miss. Counted from the slice's
+request, ``POOL_LAT_MAX`` reads 16 in the bench's pool run, 16 in regs and 13
+in reset_core, against 9, so those runs fail on RTL and on both netlists, and
+coverage and mutants, which need every run to pass, are not measured. Each
+item has its row in signoff/pending.
+
+.. image:: slice-r9.png
+
+Mutants on a diagnostic copy
+----------------------------
+
+To learn which mutants the new logic leaves alive, the mutants check was run
+on a copy of the checkout outside the repository in which only the bench's
+pool read bound was raised from 9 to 16 (``signoff run ... --only
+design,bench,mutants``). These figures are not a sign-off result. On the
+bench of 5fbe8af the copy caught 29 of 30 in the whole draw and 19 of 20 in
+control logic. The survivors are mutant 0 (``release_wait``, listed before)
+and mutant 109, ``mode[i] == MODE_SPILL`` stuck at 1 in the SW slice's
+``drain_leave``, which only differs from the design when a channel has
+spilled flits outside SPILL mode, a state for which no traffic was found.
+The spill run's new phases on every slice catch mutants 107 and 108.
+
+Frozen top rebuilt to global routing (top-r23)
+----------------------------------------------
+
+``make top-grt`` at 49a525e (6 threads) against the rebuilt frozen slice. It
+repeats top-r20: the stage's repair ended at -84.4 ps, and timed with the
+project's constraints after global routing (propagated clocks, the reference
+register picked again) setup is -62.9 ps. The worst paths start at
+``crd_ready`` and end at clock gates' enables and at ``crd_hold[0]``::
+
+  598.3  598.3   clock network delay (propagated)
+  590.0 1188.3 v input external delay
+   91.0 1301.7 v u_slice_ne/ft_col_o[0] (cbuf_slice)
+   ...
+         1565.1   data arrival time
+  409.7 1585.7   clock network delay (propagated)        (the gate _76931_/CLK)
+  -48.6 1502.2   library setup time
+          -62.9   slack (VIOLATED)
+
+The gate's clock arrives 189 ps before the port budget's reference, by the
+gate's own delay and its branch of the tree. The credit aggregator therefore
+keeps ``crd_ready`` off every gate's enable (663d0dc, 4f99b11): the lane
+entries are written on every event, since only a push moves the tail; the
+message register's channel fields keep their enable as a mux
+(``CLOCK_GATE_UNGATED`` in the top's synthesis); and ``crd_hold`` is the
+count after a taken message, which ``crd_ready`` only selects. The bench
+passes its credit run on the change, and the sign-off's equivalence check
+covers the netlist.
