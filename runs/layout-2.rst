@@ -131,3 +131,45 @@ message register's channel fields keep their enable as a mux
 count after a taken message, which ``crd_ready`` only selects. The bench
 passes its credit run on the change, and the sign-off's equivalence check
 covers the netlist.
+
+Top (top-r24)
+-------------
+
+``make top-final`` at 4f99b11 (6 threads) against slice-r9's views. Its
+placement and tree read the views before the slice's threshold swaps, and
+the later stages read them after. The synthesized top has 46,269 cells and
+392 clock gates. At global routing there is no overflow (30.3% of the
+routing resource used), and timed with the project's constraints after the
+global routes the top meets setup and hold::
+
+  worst slack max 10.79      (u_credit.g_lane[0].tail[2] ... /D)
+  worst slack min 6.00
+  tns max 0.00
+
+.. list-table::
+   :header-rows: 1
+
+   * - global routing, project's constraints
+     - top-r20 (frozen RTL, 4e4af1e)
+     - top-r23 (frozen RTL, 49a525e)
+     - top-r24
+   * - setup
+     - -50.9 ps
+     - -62.9 ps
+     - +10.8 ps
+   * - hold
+     - not read
+     - +6.0 ps
+     - +6.0 ps
+
+The ``crd_ready`` paths are now among the worst, but they end at registers
+(``tail``, ``count``) with over 10 ps to spare.
+
+Detailed routing: TOP_DRT_RECORD_HERE
+
+Not run on layout 2: the top's routed ECO, fill, sign-off and views, and the
+own checks that need the top (flat timing, idle power, latency, scan shift
+of the top, bus plan, nested drc). At the slice, ``make check-vt`` (SLVT
+7.3% of 33,676 cells) and ``make check-scan-shift-slice
+check-scan-shift-bad`` (four chains, 7,101 flops; both bad inputs fail) pass,
+and ``make check-xprop`` passes on the RTL.

@@ -68,3 +68,6 @@ top-r19,2026-12-25,mending step without the setup buffer (7cabacf; TOP_ECO_MEND=
 top-r20,2026-12-25,top rebuilt from synthesis against the slice models with slew limits (4e4af1e; 6 threads; runs/top-r20.rst),mastic_cbuf,global routing (not routed),-84.5 (GRT WC; -50.9 with the project's constraints),-3473.6 (GRT WC),+6.0 (GRT),0,not run,not read,not read,not written
 top-r21,2026-12-25,mending step with buffers for slice inputs over the slew limit and on the rerouted in_data[129] (TOP_ECO_MEND=1 TOP_ECO_MEND_INPUTS=1 TOP_ECO_MEND_REROUTED=1 TOP_ECO_FIRST_PASS=3; 217 nets; 6 threads; runs/top-r21.rst),mastic_cbuf,GDS; sign-off of slack; clocks; electrical; parasitics and routing (not taken),-6.2 (sign-off SS),-19.5 (sign-off SS),+1.8 (sign-off FF),0,0 (router),not read,not read,not written
 top-r22,2026-12-25,mending step with the drivers of slice inputs over the slew limit moved to SL and the slew buffer on the rerouted in_data[129] (TOP_ECO_MEND=1 TOP_ECO_MEND_INPUT_VT=1 TOP_ECO_MEND_REROUTED=1 TOP_ECO_FIRST_PASS=3; 22 nets; 6 threads; runs/top-r22.rst),mastic_cbuf,GDS; sign-off of slack; clocks; electrical; parasitics and routing; then the top (whole sign-off in runs/top-r22.rst),-5.5 (sign-off SS),-11.8 (sign-off SS),+1.7 (sign-off FF),0,0 (router),not read,not read,not written
+slice-r9,2026-12-25,2d7f46c (layout 2; repaired RTL; 8 threads; runs/layout-2.rst),cbuf_slice,GDS and views; sign-off FAIL on slack (-2.0 ps; 2 endpoints),-2.0 (sign-off SS),-3.4 (sign-off SS),+0.4 (sign-off FF),0,0,33676,5289.7,53.8
+slice-r9-eco,2026-12-25,4790570 (18 threshold swaps on slice-r9; fill to views on 8 threads; runs/layout-2.rst),cbuf_slice,GDS and views; sign-off OPEN (bench; coverage; mutants; gatesim: the pool read bound),+1.1 (sign-off SS),0.0 (sign-off SS),+0.4 (sign-off FF),0,0,33676,5289.7,53.8
+top-r23,2026-12-25,49a525e (frozen design rebuilt on a new machine; 6 threads; runs/layout-2.rst),mastic_cbuf,global routing (not routed),-84.4 (GRT WC; -62.9 with the project's constraints),-1782.1 (GRT; the project's constraints),+6.0 (GRT),0,not run,not read,not read,not written
