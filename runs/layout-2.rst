@@ -165,7 +165,9 @@ global routes the top meets setup and hold::
 The ``crd_ready`` paths are now among the worst, but they end at registers
 (``tail``, ``count``) with over 10 ps to spare.
 
-Detailed routing: TOP_DRT_RECORD_HERE
+Detailed routing started at 23:28 UTC and converges slowly: 39,108
+violations after its first iteration, 20,504, 19,912 and 13,430 after the
+next three (each about 15 minutes).
 
 Not run on layout 2: the top's routed ECO, fill, sign-off and views, and the
 own checks that need the top (flat timing, idle power, latency, scan shift
