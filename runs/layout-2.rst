@@ -174,4 +174,8 @@ own checks that need the top (flat timing, idle power, latency, scan shift
 of the top, bus plan, nested drc). At the slice, ``make check-vt`` (SLVT
 7.3% of 33,676 cells) and ``make check-scan-shift-slice
 check-scan-shift-bad`` (four chains, 7,101 flops; both bad inputs fail) pass,
-and ``make check-xprop`` passes on the RTL.
+and ``make check-xprop`` passes on the RTL. The slice's hand-off SDCs,
+written by the slice's lines of ``make views``, pass ``make check-handoff-sdc
+HANDOFF_LEVELS=cbuf_slice`` in both modes (setup +1.06 ps and hold +11.35 ps
+at WC in func, the same with the constraints), and the check's bad input
+fails.

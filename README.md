@@ -149,9 +149,13 @@ Open points
   reference register of a port delay is chosen once. The sign-off picks it
   for each corner in a session of its own. On the rebuilt frozen slice the
   worst slack differed by at most 0.71 ps, but slack on port paths by up to
-  33.7 ps (input setup at BC, with 296 ps to spare). `make
-  check-handoff-sdc` has run on the slice only, and on the top's
-  synthesized netlist without a clock tree.
+  33.7 ps (input setup at BC, with 296 ps to spare). On slice-r9 `make
+  check-handoff-sdc HANDOFF_LEVELS=cbuf_slice` passes in both modes, every
+  figure within 0.01 ps, and its bad input fails (`make
+  check-handoff-sdc-selftest`). The slice's views for it were written by the
+  slice's lines of `make views`, since the top's are not built. On the top
+  the generator has run only on its synthesized netlist, without a clock
+  tree.
 - **Spill rules.** The throughput bound after a spill (interface
   specification, section Fabric ports) assumes that no other slice spills
   meanwhile. A channel within its local quota that is in POOL mode stays in
