@@ -166,8 +166,27 @@ The ``crd_ready`` paths are now among the worst, but they end at registers
 (``tail``, ``count``) with over 10 ps to spare.
 
 Detailed routing started at 23:28 UTC and converges slowly: 39,108
-violations after its first iteration, 20,504, 19,912 and 13,430 after the
-next three (each about 15 minutes).
+violations after its first iteration, then 20,504, 19,912, 13,430, 12,201,
+11,705 and 11,320 (each iteration about 15 minutes). The report that the
+router writes every five iterations puts nearly all of them in one spot.
+Counted in 20 um bins::
+
+  x 220-240, y 160-180 um   4,852     (cells 54.7% of the bin's area)
+  x 220-240, y 180-200 um   3,799     (47.9%)
+  x 240-260, y 180-200 um   1,892     (48.1%)
+  x 240-260, y 160-180 um   1,131     (45.0%)
+  the rest of the die           32
+
+The spot is the north-east part of the column, beside the free list's
+register file, and its cells are mostly the pool allocator's and the glue
+logic around it. They are shorts and end-of-line and spacing errors on M1
+to M6, the marks of pins too dense to reach. No earlier top had its
+placement made against slice models with the slew limit and then routed
+(top-r20 was stopped at global routing), so that is a likely cause, not a
+shown one. The run was left going at the time of this record; its routed
+ECO, fill and sign-off had not run.
+
+.. image:: top-r24-grt.png
 
 Not run on layout 2: the top's routed ECO, fill, sign-off and views, and the
 own checks that need the top (flat timing, idle power, latency, scan shift

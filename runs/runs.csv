@@ -71,3 +71,4 @@ top-r22,2026-12-25,mending step with the drivers of slice inputs over the slew l
 slice-r9,2026-12-25,2d7f46c (layout 2; repaired RTL; 8 threads; runs/layout-2.rst),cbuf_slice,GDS and views; sign-off FAIL on slack (-2.0 ps; 2 endpoints),-2.0 (sign-off SS),-3.4 (sign-off SS),+0.4 (sign-off FF),0,0,33676,5289.7,53.8
 slice-r9-eco,2026-12-25,4790570 (18 threshold swaps on slice-r9; fill to views on 8 threads; runs/layout-2.rst),cbuf_slice,GDS and views; sign-off OPEN (bench; coverage; mutants; gatesim: the pool read bound),+1.1 (sign-off SS),0.0 (sign-off SS),+0.4 (sign-off FF),0,0,33676,5289.7,53.8
 top-r23,2026-12-25,49a525e (frozen design rebuilt on a new machine; 6 threads; runs/layout-2.rst),mastic_cbuf,global routing (not routed),-84.4 (GRT WC; -62.9 with the project's constraints),-1782.1 (GRT; the project's constraints),+6.0 (GRT),0,not run,not read,not read,not written
+top-r24,2026-12-25,4f99b11 (layout 2 with slice-r9's views; 6 threads; runs/layout-2.rst),mastic_cbuf,detailed routing (not converged when recorded),+10.8 (GRT; the project's constraints),0.0 (GRT; the project's constraints),+6.0 (GRT),0,11320 (router; 7th iteration),not read,not read,not written
