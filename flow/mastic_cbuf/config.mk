@@ -89,6 +89,10 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx4f_ASAP7_75t_L
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
+# Empty sites on each side of the cells in the allocator's corner, for
+# detailed placement alone (flow/mastic_cbuf/pre_detail_place.tcl).
+export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/pre_detail_place.tcl
+export TOP_ALLOC_PAD ?= 2
 POST_GLOBAL_PLACE_HOOKS = $(TOP_DIR)/constant_outputs.tcl $(COMMON_DIR)/scan_stitch.tcl
 export LAYER_PARASITICS_FILE = $(COMMON_DIR)/set_rc.tcl
 
