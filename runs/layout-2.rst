@@ -183,10 +183,86 @@ logic around it. They are shorts and end-of-line and spacing errors on M1
 to M6, the marks of pins too dense to reach. No earlier top had its
 placement made against slice models with the slew limit and then routed
 (top-r20 was stopped at global routing), so that is a likely cause, not a
-shown one. The run was left going at the time of this record; its routed
-ECO, fill and sign-off had not run.
+shown one. The run ended with the session in its seventh iteration (11,172
+violations at 60% of it); its routed ECO, fill and sign-off did not run.
 
 .. image:: top-r24-grt.png
+
+The allocator's corner (top-r25 to top-r31)
+-------------------------------------------
+
+The spot is the column north of the east pool bank and east of the free
+list. In the 40 by 40 um box at its middle, top-r24's global routing
+database holds 710 of the link table's 768 flops, 1,601 OAI22 cells and 419
+OR4 cells of the slices' link multiplexers, and 130 clock gates of the link
+table with their clock buffers: 48.6% of the area. The frozen design rebuilt
+on this machine (top-r23, 49a525e) has nearly the same netlist (1,818 OAI22
+cells against 1,864) and the same density in that box, but only 499 of the
+OAI22 cells sit there; the rest are spread away from it. Of the 5,449 nets
+whose global routes cross the box, 282 have no pin in it, so the load is the
+corner's own: each link flop drives one multiplexer input for each slice,
+and the nets run 10 to 35 um across the box. Global routing with 40% of
+M2-M3 and 30% of M4-M7 held back over the whole die (in place of 12% and
+8%) overflows 316 gcells on top-r24's placement, 237 of them in the corner;
+with the flow's reserves it overflows none. The router's violations there
+are on M2 to M5.
+
+Each run below starts from top-r24's synthesis (4f99b11's netlist, copied),
+6 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - top-r25
+     - partial placement blockage over the corner, 70% (from the floorplan)
+     - The placer spread the whole column: wirelength at global placement
+       679,512 um against 593,573 um, at global routing
+       1,084,503 um against 888,093, and the repair at global routing
+       started at -272.8 ps on 511 endpoints (top-r24: -40.4 ps, 59).
+       Stopped during global routing.
+   * - top-r26
+     - the blockage at 55%
+     - Detailed placement failed (DPL-0036): 39 of the credit aggregator's
+       flops were placed in the 2 um margin east of the SE slice.
+   * - top-r27
+     - 70% over the corner and 85% over the column's north-west part
+     - Global placement wirelength 671,638 um; stopped during global
+       routing.
+   * - top-r28
+     - top-r24's global placement; the 8,399 cells that it puts in the
+       corner padded by 2 sites on each side for detailed placement
+       (pre_detail_place.tcl, ``TOP_ALLOC_PAD``)
+     - Global routing: 899,226 um, no overflow, setup +15.6 ps and hold
+       +6.0 ps with the project's constraints. The density in 10 um bins
+       stayed as it was. Detailed routing: 39,596 violations after its
+       first pass and 19,543 after its first optimization iteration
+       (top-r24: 39,108 and 20,504). Stopped.
+   * - top-r29
+     - as top-r28, and the corner's cells first moved 1.3 times further
+       from its centre, within the corner; the placement improver left
+       two cells closer than their padding (DPL-0033), so it was left out
+     - Inside the corner 19 to 30%, but its borders at 40 to 63%. Repair
+       at global routing started at -219.4 ps on 436 endpoints; with the
+       reserves above, global routing overflowed 1,451 gcells. Stopped.
+   * - top-r30
+     - the 70% blockage, with routability-driven global placement off
+     - Corner 23 to 38%, the rest as before, placement wirelength 673.2k um
+       after detailed placement (top-r24: 648.2k). Repair at global
+       routing started at -68.1 ps on 221 endpoints, and hold repair
+       stayed at -104.4 ps on the entries of ``u_pool.g_overflow[3]``.
+       Stopped.
+   * - top-r31
+     - top-r28, and global routing holds back 40% of M2-M3 and 30% of
+       M4-M5 in the corner alone (global_route.tcl)
+     - TOP_R31_RESULT
+
+With the reserves on M6 and M7 as well, two gcells under the M7 supply
+straps wrapped to the largest capacity (GRT-0114), and global routing
+overflowed 3,350 gcells; the reserves therefore stop at M5, and the region
+stops 1.5 um short of the macros and the die edge.
 
 Not run on layout 2: the top's routed ECO, fill, sign-off and views, and the
 own checks that need the top (flat timing, idle power, latency, scan shift

@@ -1,15 +1,10 @@
 # PADDING IN THE ALLOCATOR'S CORNER
 # The column north of the east pool bank and east of the free list holds the
-# allocator's link table with the slices' link multiplexers and the pool
-# read queues, whose nets run to all four slices. In top-r24
-# (runs/layout-2.rst) its cells took 45 to 55% of the area, and detailed
-# routing stalled there: 11,320 violations after seven iterations, all but
-# 32 of them in this corner. A partial placement blockage over the corner
-# (top-r25, top-r26) made global placement spread the whole column further
-# and missed setup by 273 ps at global routing. Instead, the cells that
-# global placement puts in the corner get TOP_ALLOC_PAD empty sites on each
-# side for detailed placement alone, which spreads them around their places
-# and leaves the rest of the column as it was.
+# allocator's link table with the slices' link multiplexers, whose nets run
+# across the corner (runs/layout-2.rst, section The allocator's corner). The
+# cells that global placement puts there get TOP_ALLOC_PAD empty sites on
+# each side for detailed placement alone, which leaves room for their pins'
+# vias and leaves the rest of the column as global placement made it.
 set pad $::env(TOP_ALLOC_PAD)
 if {$pad > 0} {
   set block [ord::get_db_block]

@@ -29,11 +29,13 @@ signoff/pending.
 Both levels are laid out again on this RTL (layout 2, runs/layout-2.rst).
 The slice, slice-r9, is SIGNOFF OPEN with 23 checks passing; its only open
 checks are bench, coverage, mutants and gatesim, from the pool read bound.
-The top, top-r24, met timing at global routing (setup +10.8 ps, hold
-+6.0 ps, no overflow), but its detailed routing converges slowly: 11,320
-violations after seven iterations, nearly all of them in a 40 by 40 um area
-of the column beside the free list's register file, where the pool
-allocator's logic is placed. It has not been signed off.
+The top is not routed. top-r24 met timing at global routing (setup
++10.8 ps, hold +6.0 ps, no overflow), but its detailed routing stalled:
+11,320 violations after seven iterations, nearly all of them in the corner
+of the column east of the free list's register file, where global placement
+packed the allocator's link table and the slices' link multiplexers.
+Seven further runs (top-r25 to top-r31, runs/layout-2.rst) tried to spread
+that corner; TOP_R31_STATUS It has not been signed off.
 
 The frozen design's last layouts are the slice slice-r8-eco (SIGNOFF PASS,
 runs/slice-r8-eco.rst) and the top top-r22 (SIGNOFF OPEN with 26 checks
@@ -67,7 +69,7 @@ Targets and results
 | slice slew | 320 ps | worst 291 ps | slice-r9 sign-off |
 | slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; bench, coverage, mutants and gatesim are open on the pool read bound | slice-r9, with `--record` |
 | top global routing | no overflow | 0 overflow; setup +10.8 ps, hold +6.0 ps with the project's constraints | top-r24 |
-| top detailed routing | no violation | not finished: 11,320 violations after seven iterations | top-r24 |
+| top detailed routing | no violation | not finished: 11,320 violations after seven iterations (top-r24); TOP_R32_ROW | runs/layout-2.rst |
 | top sign-off | SIGNOFF PASS | not run on layout 2; the frozen design's top-r22 was SIGNOFF OPEN with 26 checks passing | runs/top-r22.rst |
 | top static IR drop | 1.4% per rail | not run on layout 2, whose sign-off counts the ring-pointer macro's 3 mW; top-r22 gave 1.35% (VDD) and 1.18% (VSS) without it | runs/top-r22.rst |
 | flat timing, both levels | setup and hold met | not run on layout 2; top-r22 gave setup -75.1 ps, hold -2.2 ps (SS) and -15.9 ps (FF) | `make check-flat-timing` on top-r22 and slice-r8-eco |
@@ -140,12 +142,24 @@ Open points
   bound, so three runs fail and coverage and mutants are not measured. The
   mutants of a diagnostic copy with the bound raised to 16 are in
   runs/layout-2.rst.
-- **Top of layout 2.** top-r24's detailed routing had not converged when
-  this was written (runs/layout-2.rst). The routed ECO, fill, the sign-off,
-  the own checks and the hand-off views are still to run. If the router
-  stays stuck in the pool allocator's corner of the column, the placement
-  there needs spreading and the top a new run from placement; that was not
-  tried. Its
+- **Top of layout 2.** The top is not routed (runs/layout-2.rst, section
+  The allocator's corner). Global placement packs the allocator's link
+  table and the slices' link multiplexers into the corner of the column
+  east of the free list, and detailed routing stalls there (top-r24). The
+  flow's global routing holds back 12% of M2-M3 and 8% of M4-M7 and sees no
+  overflow there; with 40% and 30% it overflows in that corner. Spreading
+  the corner at placement cost timing (top-r25, top-r29, top-r30: -68 to
+  -273 ps at the start of the repair at global routing) or did not spread
+  it (top-r28, padding for detailed placement). Holding back 40% of M2-M3
+  and 30% of M4-M5 in the corner alone, top-r24's placement routed again
+  globally (top-r32) TOP_R32_DRT but, unrepaired, missed setup by 104.8 ps
+  and hold by 47.6 ps at global routing, on nets that the reserves
+  detoured. In the flow's own global routing stage the same reserves made
+  the incremental routing after the repair run for over 24 minutes without
+  ending (top-r31, stopped). The reserves and the padding are options of
+  the flow, off by default (`TOP_ALLOC_RESERVE`, `TOP_ALLOC_PAD`), so the
+  default flow still builds top-r24. The routed ECO, fill, the sign-off, the
+  own checks and the hand-off views have not run on layout 2's top. Its
   global routing met timing with the credit aggregator's change, where the
   frozen design rebuilt on this machine missed by 62.9 ps on the paths from
   `crd_ready` to clock gates (top-r23). The sign-off's static IR drop now
