@@ -49,7 +49,7 @@ TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=
 TOP_SYNTH_V = $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-abstract top-report top-ir top-image top-congestion top-power-sources top-placed-views
+.PHONY: top-alloc-reroute top-synth top-floorplan top-place top-cts top-grt top-route top-final top-abstract top-report top-ir top-image top-congestion top-power-sources top-placed-views
 
 # The netlist alone needs no slice abstract, since the slices are black boxes.
 top-synth:
@@ -86,6 +86,12 @@ TOP_STAGE ?= 3_place
 top-report:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl \
 	  REPORT_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb RUN_LOG_NAME_STEM=report_$(TOP_STAGE)
+
+# The global routing stage's result routed globally again with the
+# allocator's corner reserves (flow/mastic_cbuf/alloc_reroute.tcl), outside
+# the default flow: make top-grt top-alloc-reroute top-route gave top-r32.
+top-alloc-reroute:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mastic_cbuf/alloc_reroute.tcl RUN_LOG_NAME_STEM=alloc_reroute
 
 # Static drop of the top's grid from its feed points, at the typical supply.
 top-ir:

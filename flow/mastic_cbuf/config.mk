@@ -90,9 +90,10 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
 # Empty sites on each side of the cells in the allocator's corner, for
-# detailed placement alone (flow/mastic_cbuf/pre_detail_place.tcl).
+# detailed placement alone (flow/mastic_cbuf/pre_detail_place.tcl); 0, the
+# default, pads none (top-r28 used 2).
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/pre_detail_place.tcl
-export TOP_ALLOC_PAD ?= 2
+export TOP_ALLOC_PAD ?= 0
 POST_GLOBAL_PLACE_HOOKS = $(TOP_DIR)/constant_outputs.tcl $(COMMON_DIR)/scan_stitch.tcl
 export LAYER_PARASITICS_FILE = $(COMMON_DIR)/set_rc.tcl
 
