@@ -72,6 +72,9 @@ export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macro_place.tcl
 # cells against the north end of the east one, and detailed routing stalled
 # there at 259 violations.
 export TOP_STRIP_DENSITY = 100
+# Placement density allowed in the allocator's corner, in percent (100
+# leaves it open; flow/mastic_cbuf/macro_place.tcl).
+export TOP_ALLOC_DENSITY ?= 100
 export POST_MACRO_PLACE_TCL = $(TOP_DIR)/pin_place.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_DIR)/regfile_straps.tcl

@@ -214,3 +214,17 @@ if {$strip_density < 100} {
   place_blockage [expr {$column_xl + 1.0}] $bank_y [expr {$bank_xl - 1.0}] $bank_yh $strip_density
   place_blockage [expr {$bank_xh + 1.0}] $bank_y [expr {$column_xh - 1.0}] $bank_yh $strip_density
 }
+
+# The allocator's corner, north of the east pool bank and east of the free
+# list, can be held to a lower density (TOP_ALLOC_DENSITY, 100 leaves it
+# open). The placer fills a partial blockage's share of sites and spreads
+# the cells at its target density over the rest. At 70% it spread the whole
+# column, and the repair at global routing started at -272.8 ps (top-r25;
+# runs/layout-2.rst, section The allocator's corner), so it is open by
+# default.
+set alloc_density $::env(TOP_ALLOC_DENSITY)
+if {$alloc_density < 100} {
+  set list_xh [ord::dbu_to_microns [[[lindex $free_list 0 1] getBBox] xMax]]
+  place_blockage [expr {$list_xh + 1.0}] [expr {$bank_y + $bank_height + 1.0}] \
+    [expr {$column_xh - 1.0}] [expr {$die_yh - 1.0}] $alloc_density
+}
