@@ -188,14 +188,14 @@ violations at 60% of it); its routed ECO, fill and sign-off did not run.
 
 .. image:: top-r24-grt.png
 
-The allocator's corner (top-r25 to top-r31)
+The allocator's corner (top-r25 to top-r32)
 -------------------------------------------
 
 The spot is the column north of the east pool bank and east of the free
 list. In the 40 by 40 um box at its middle, top-r24's global routing
 database holds 710 of the link table's 768 flops, 1,601 OAI22 cells and 419
-OR4 cells of the slices' link multiplexers, and 130 clock gates of the link
-table with their clock buffers: 48.6% of the area. The frozen design rebuilt
+OR4 cells of the slices' link multiplexers, and 130 clock gates with their
+clock buffers: 48.6% of the area. The frozen design rebuilt
 on this machine (top-r23, 49a525e) has nearly the same netlist (1,818 OAI22
 cells against 1,864) and the same density in that box, but only 499 of the
 OAI22 cells sit there; the rest are spread away from it. Of the 5,449 nets
@@ -205,7 +205,7 @@ and the nets run 10 to 35 um across the box. Global routing with 40% of
 M2-M3 and 30% of M4-M7 held back over the whole die (in place of 12% and
 8%) overflows 316 gcells on top-r24's placement, 237 of them in the corner;
 with the flow's reserves it overflows none. The router's violations there
-are on M2 to M5.
+are mostly on M2 to M5.
 
 Each run below starts from top-r24's synthesis (4f99b11's netlist, copied),
 6 threads.
@@ -217,24 +217,26 @@ Each run below starts from top-r24's synthesis (4f99b11's netlist, copied),
      - change
      - result
    * - top-r25
-     - partial placement blockage over the corner, 70% (from the floorplan)
+     - partial placement blockage over the corner, 70% (from the floorplan;
+       ``TOP_ALLOC_DENSITY=70``)
      - The placer spread the whole column: wirelength at global placement
        679,512 um against 593,573 um, at global routing
        1,084,503 um against 888,093, and the repair at global routing
        started at -272.8 ps on 511 endpoints (top-r24: -40.4 ps, 59).
        Stopped during global routing.
    * - top-r26
-     - the blockage at 55%
+     - the blockage at 55% (``TOP_ALLOC_DENSITY=55``)
      - Detailed placement failed (DPL-0036): 39 of the credit aggregator's
        flops were placed in the 2 um margin east of the SE slice.
    * - top-r27
-     - 70% over the corner and 85% over the column's north-west part
+     - 70% over the corner and 85% over the column's north-west part (the
+       second blockage's code is not kept)
      - Global placement wirelength 671,638 um; stopped during global
        routing.
    * - top-r28
      - top-r24's global placement; the 8,399 cells that it puts in the
        corner padded by 2 sites on each side for detailed placement
-       (pre_detail_place.tcl, ``TOP_ALLOC_PAD``)
+       (pre_detail_place.tcl, ``TOP_ALLOC_PAD=2``)
      - Global routing: 899,226 um, no overflow, setup +15.6 ps and hold
        +6.0 ps with the project's constraints. The density in 10 um bins
        stayed as it was. Detailed routing: 39,596 violations after its
@@ -244,11 +246,13 @@ Each run below starts from top-r24's synthesis (4f99b11's netlist, copied),
      - as top-r28, and the corner's cells first moved 1.3 times further
        from its centre, within the corner; the placement improver left
        two cells closer than their padding (DPL-0033), so it was left out
+       (the spreading code is not kept)
      - Inside the corner 19 to 30%, but its borders at 40 to 63%. Repair
        at global routing started at -219.4 ps on 436 endpoints; with the
        reserves above, global routing overflowed 1,451 gcells. Stopped.
    * - top-r30
      - the 70% blockage, with routability-driven global placement off
+       (``GPL_ROUTABILITY_DRIVEN=0``)
      - Corner 23 to 38%, the rest as before, placement wirelength 673.2k um
        after detailed placement (top-r24: 648.2k). Repair at global
        routing started at -68.1 ps on 221 endpoints, and hold repair
@@ -256,13 +260,42 @@ Each run below starts from top-r24's synthesis (4f99b11's netlist, copied),
        Stopped.
    * - top-r31
      - top-r28, and global routing holds back 40% of M2-M3 and 30% of
-       M4-M5 in the corner alone (global_route.tcl)
-     - TOP_R31_RESULT
+       M4-M5 in the corner alone (global_route.tcl at fc8ded2)
+     - First global routing: 947,333 um, 42 gcells over capacity. The
+       incremental routing after the repair that follows it ran for over
+       24 minutes without ending. Stopped.
+   * - top-r32
+     - top-r24's global routing result, with its repairs, routed globally
+       once more with those reserves in the corner
+       (scratch script, now flow/mastic_cbuf/alloc_reroute.tcl and ``make
+       top-alloc-reroute``)
+     - Global routing: 940,767 um, 11 gcells over capacity. Not repaired
+       on the new routes: setup -104.8 ps (from ``rst_n`` to clock gates'
+       enables, through a net that the reserves detoured: 42 fF, 100 ps of
+       wire) and hold -47.6 ps with the project's constraints. Detailed
+       routing (``make top-route``, 6 threads) reached 0 violations in its
+       eighth iteration, in 1 h 3 min: 24,556 after the first pass, then
+       4,672, 3,821, 344, 105, 27, 15, 15 and 0; 817,388 um of wire and
+       764,743 vias; 26.3 GB at the peak. Fill and the final report then
+       ran without the routed ECO (``make top-final TOP_ROUTED_ECO=0``).
+       OpenSTA on the final report's extraction with the project's
+       constraints (a script of this run, not the sign-off): setup
+       -120.1 ps (TNS -1,425 ps), hold -61.0 ps, 762 pins over the 320 ps
+       slew limit (worst 679 ps) and 8 over their capacitance limit.
 
-With the reserves on M6 and M7 as well, two gcells under the M7 supply
-straps wrapped to the largest capacity (GRT-0114), and global routing
-overflowed 3,350 gcells; the reserves therefore stop at M5, and the region
-stops 1.5 um short of the macros and the die edge.
+The reserves of top-r31 and top-r32 were reached in two steps. Over the
+whole corner and on M2 to M7, 928 gcells at the macros' edges wrapped to the
+largest capacity (GRT-0113, GRT-0114) and global routing overflowed 5,603
+gcells. With the region stopping 1.5 um short of the macros and the die
+edge, two gcells under the M7 supply straps still wrapped and 3,350
+overflowed. The reserves therefore stop at M5.
+
+top-r32 is the first top of layout 2 that detailed routing completes, but
+its timing is not repaired, and it has not been signed off. Its placement
+is top-r24's, so its picture is the one above. The next run is top-r32's steps from global
+routing with the routed ECO after detailed routing (``make top-grt
+top-alloc-reroute top-final``), or the reserves in the global routing stage
+itself once its incremental routing ends.
 
 Not run on layout 2: the top's routed ECO, fill, sign-off and views, and the
 own checks that need the top (flat timing, idle power, latency, scan shift

@@ -72,9 +72,11 @@ slice-r9,2026-12-25,2d7f46c (layout 2; repaired RTL; 8 threads; runs/layout-2.rs
 slice-r9-eco,2026-12-25,4790570 (18 threshold swaps on slice-r9; fill to views on 8 threads; runs/layout-2.rst),cbuf_slice,GDS and views; sign-off OPEN (bench; coverage; mutants; gatesim: the pool read bound),+1.1 (sign-off SS),0.0 (sign-off SS),+0.4 (sign-off FF),0,0,33676,5289.7,53.8
 top-r23,2026-12-25,49a525e (frozen design rebuilt on a new machine; 6 threads; runs/layout-2.rst),mastic_cbuf,global routing (not routed),-84.4 (GRT WC; -62.9 with the project's constraints),-1782.1 (GRT; the project's constraints),+6.0 (GRT),0,not run,not read,not read,not written
 top-r24,2026-12-25,4f99b11 (layout 2 with slice-r9's views; 6 threads; runs/layout-2.rst),mastic_cbuf,detailed routing (not converged when recorded),+10.8 (GRT; the project's constraints),0.0 (GRT; the project's constraints),+6.0 (GRT),0,11320 (router; 7th iteration),not read,not read,not written
-top-r25,2026-12-26,016e9d1 (top-r24's netlist; partial placement blockage of 70% over the allocator's corner; 6 threads; runs/layout-2.rst),mastic_cbuf,global routing (stopped during repair),-272.8 (start of the repair at global routing),not read,not read,0,not run,not read,not read,not written
-top-r26,2026-12-26,016e9d1 with the blockage at 55% (runs/layout-2.rst),mastic_cbuf,detailed placement (failed: DPL-0036 on 39 flops in the east margin),not run,not run,not run,not run,not run,not read,not read,not written
-top-r27,2026-12-26,016e9d1 with 70% over the corner and 85% over the column's north-west part (runs/layout-2.rst),mastic_cbuf,global routing (stopped),not read,not read,not read,not read,not run,not read,not read,not written
-top-r28,2026-12-26,8a22c3f (top-r24's global placement; the corner's cells padded by 2 sites for detailed placement; runs/layout-2.rst),mastic_cbuf,detailed routing (stopped after its first optimization iteration),+15.6 (GRT; the project's constraints),0.0 (GRT; the project's constraints),+6.0 (GRT),0,19543 (router; 1st optimization iteration),not read,not read,not written
-top-r29,2026-12-26,8a22c3f with the corner's cells spread 1.3 times from its centre and the placement improver left out (runs/layout-2.rst),mastic_cbuf,global routing (stopped during repair),-219.4 (start of the repair at global routing),not read,not read,0,not run,not read,not read,not written
-top-r30,2026-12-26,016e9d1 with routability-driven global placement off (runs/layout-2.rst),mastic_cbuf,global routing (stopped during hold repair),-26.0 (GRT repair; the stage's constraints),not read,-104.4 (GRT hold repair),not read,not run,not read,not read,not written
+top-r25,2026-12-26,a64c24e with TOP_ALLOC_DENSITY=70 (top-r24's netlist; partial placement blockage of 70% over the allocator's corner; 6 threads; runs/layout-2.rst),mastic_cbuf,global routing (stopped during repair),-272.8 (start of the repair at global routing),not read,not read,0,not run,not read,not read,not written
+top-r26,2026-12-26,a64c24e with TOP_ALLOC_DENSITY=55 (runs/layout-2.rst),mastic_cbuf,detailed placement (failed: DPL-0036 on 39 flops in the east margin),not run,not run,not run,not run,not run,not read,not read,not written
+top-r27,2026-12-26,a64c24e with TOP_ALLOC_DENSITY=70 and a blockage of 85% over the column's north-west part whose code is not kept (runs/layout-2.rst),mastic_cbuf,global routing (stopped),not read,not read,not read,not read,not run,not read,not read,not written
+top-r28,2026-12-26,8a22c3f (top-r24's global placement; the corner's cells padded by 2 sites for detailed placement; TOP_ALLOC_PAD=2 since 2f6d382; runs/layout-2.rst),mastic_cbuf,detailed routing (stopped after its first optimization iteration),+15.6 (GRT; the project's constraints),0.0 (GRT; the project's constraints),+6.0 (GRT),0,19543 (router; 1st optimization iteration),not read,not read,not written
+top-r29,2026-12-26,8a22c3f with the corner's cells spread 1.3 times from its centre and the placement improver left out; the spreading code is not kept (runs/layout-2.rst),mastic_cbuf,global routing (stopped during repair),-219.4 (start of the repair at global routing),not read,not read,0,not run,not read,not read,not written
+top-r30,2026-12-26,a64c24e with TOP_ALLOC_DENSITY=70 GPL_ROUTABILITY_DRIVEN=0 (runs/layout-2.rst),mastic_cbuf,global routing (stopped during hold repair),-26.0 (GRT repair; the stage's constraints),not read,-104.4 (GRT hold repair),not read,not run,not read,not read,not written
+top-r31,2026-12-26,fc8ded2 (top-r28 with the corner's reserves at global routing; runs/layout-2.rst),mastic_cbuf,global routing (stopped: the incremental routing after the repair did not end),not read,not read,not read,42 (first global routing),not run,not read,not read,not written
+top-r32,2026-12-26,2f6d382 (top-r24's global routing result routed again with the corner's reserves: make top-alloc-reroute; not repaired; fill without the routed ECO; runs/layout-2.rst),mastic_cbuf,GDS (not signed off),-120.1 (routed; OpenSTA on the final extraction; the project's constraints; -104.8 at GRT),-1425.4 (routed; same),-61.0 (routed; same; -47.6 at GRT),11,0 (router; 8th iteration),not read,not read,not written
