@@ -29,7 +29,7 @@ signoff/pending.
 Both levels are laid out again on this RTL (layout 2, runs/layout-2.rst).
 The slice, slice-r9, is SIGNOFF OPEN with 23 checks passing; its only open
 checks are bench, coverage, mutants and gatesim, from the pool read bound.
-The top is not routed. top-r24 met timing at global routing (setup
+The top is not signed off. top-r24 met timing at global routing (setup
 +10.8 ps, hold +6.0 ps, no overflow), but its detailed routing stalled:
 11,320 violations after seven iterations, nearly all of them in the corner
 of the column east of the free list's register file, where global placement
