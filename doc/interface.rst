@@ -104,10 +104,14 @@ order in which they arrived. Flits of different channels may leave in any order.
 Each slice takes one flit and gives one flit a cycle when each of its channels
 holds no more flits than its local quota covers. After a spill this holds again
 at the latest L + 300 cycles, plus 4 L + 10 P + 80 cycles for every four of its
-flits in DRAM (rounded up), after the slice's last write to DRAM, as long as its
-output stays ready and no other slice spills meanwhile. P is the number of
-channels of the block in SPILL mode, and L is the memory's latency in cycles,
-from an address handshake to the first read beat or to the write response.
+flits in DRAM (rounded up), after the slice's last write to DRAM. After a burst
+into the pool it holds again at the latest 100 cycles, plus one cycle for every
+flit that the slice holds in the bank and 4 cycles for every flit that it holds
+in the pool, after the slice's last write to the pool or after its output
+becomes ready, whichever is later. Both bounds hold as long as the output stays
+ready and no other slice spills meanwhile. P is the number of channels of the
+block in SPILL mode, and L is the memory's latency in cycles, from an address
+handshake to the first read beat or to the write response.
 
 ``fabN_in_tready`` is low while ``rst_n`` is asserted, while ``CTRL.ENABLE`` is
 0, and while the slice cannot place the flit at the head of its input (for
@@ -130,19 +134,27 @@ local quota (``CH_CFG.LQUOTA``, in 4-flit segments) allows another segment and a
 local segment is free. Otherwise it goes to the pool while the tenant's pool
 quota (``TENANT_QUOTA``) allows another segment. Otherwise the channel spills,
 and this flit and the later ones go to its DRAM ring. A flit that would spill
-waits at the input instead:
+waits at the input instead while its channel has ``2^RING_LOG2`` flits that
+were spilled and have not come back to the pool, since its ring may then be
+full.
 
-* while its channel has ``2^RING_LOG2`` flits that were spilled and have not
-  come back to the pool, since its ring may then be full;
-* while its channel is spilling and its local quota allows another segment
-  again. The flit waits until the channel's pool and DRAM parts have drained.
+A channel in POOL or SPILL mode whose local quota allows another segment
+again, with a local segment free, goes back to the local bank. Its next flit
+waits at the input until the channel's pool and DRAM parts have drained and
+it is in LOCAL mode, and then goes to the bank. The flit does not wait while
+the output is stalled (``fabN_out_tvalid`` high and ``fabN_out_tready`` low) or
+while the credit aggregator stops egress, since nothing would drain. It goes to
+the pool or the ring as above, so a flit that the channel's capacity covers is
+taken while its ring has room, whether or not the output takes flits.
 
 A channel stops spilling once all of its spilled flits have come back to the
 pool and the segment that refill filled last is full or has been released.
 With that segment full and no room in its local quota the channel moves to
 the pool, and otherwise it returns to the local bank once the segment has been
 read and released. A channel that has moved to the pool stays there until its
-pool part is empty and its last pool segment has been released. The storage
+pool part is empty and its last pool segment has been released. A partly
+filled last segment is released once it has been read while the channel's
+next flit waits to go back to the bank. The storage
 place does not change what leaves at ``fabN_out``: only when.
 
 Credit messages

@@ -67,10 +67,15 @@ engine with its burst buffer and ring pointers, and a memory.
   relative to the writes, so a read can pass an unrelated B. Refill reads only
   flits below the committed pointer, one burst at a time, packs them into the
   refill tail segment and sends one append for each flit.
-* Ingress spills a flit only while its channel's count is below the ring size
-  and, in SPILL mode, while its local quota has no room. The flit of a refused
-  allocation spills in the same step. The spill engine asserts that every flit
-  it takes finds room in its ring.
+* Ingress spills a flit only while its channel's count is below the ring
+  size. The flit of a refused allocation spills in the same step. The spill
+  engine asserts that every flit it takes finds room in its ring.
+* The model has no output, so whether the output is stalled is a free choice.
+  A flit of a channel in POOL or SPILL mode with local room and a free local
+  segment may go on to the pool or the ring, as with a stalled output. It may
+  also wait at the input, as with a ready output, and while it waits egress
+  may release the channel's partly filled pool tail in POOL mode once the
+  tail has been read, which returns the channel to LOCAL.
 * Software can clear the tenant quota to 0 once, at any time.
 
 .. list-table:: Channel model runs
@@ -131,9 +136,6 @@ necessary. Where the plan is silent we chose the simplest behaviour:
 
 * Ingress waits while an allocation request is outstanding, including the
   cycle in which its response is taken.
-* In SPILL mode ingress holds the flit while the channel's local quota has
-  room, except the flit of a refused allocation, which spills in the next
-  cycle.
 * The overflow register and the pool read request register take a new entry
   only if they were empty at the start of the cycle.
 * A bank read returns its data in the next cycle.
@@ -187,31 +189,31 @@ must finish within 300 s, and a run that times out or does not build fails.
      - time (s)
      - result
    * - ``channel``
-     - 939,964
-     - 24
+     - 1,316,738
+     - 41
      - no error
    * - ``channel_ring4``
-     - 2,067,808
-     - 54
+     - 2,978,216
+     - 105
      - no error
    * - ``channel_2ch``
-     - 2,573,616
-     - 86
+     - 4,418,164
+     - 174
      - no error
    * - ``pipeline``
      - 742,636
-     - 87
+     - 95
      - no error
    * - ``pipeline_2ch``
      - 174,798
-     - 30
+     - 32
      - no error
 
-The whole script takes about 5 minutes. We also checked that the runs can
-fail, on copies of the models with one fix undone:
+The whole script takes about 9 minutes. We also checked that the runs can
+fail, on copies of the models with one rule changed:
 
 * with the ring size test taken out of the ingress spill rule, ``channel``
-  reports a spilled flit that finds its ring full after 916 states. The
+  reports a spilled flit that finds its ring full after 1,593 states. The
   engine's ring test of counterexample 4 is now this assertion, which counts
   slots read but not yet returned as used;
 * with the exit rule of counterexample 6 undone, ``channel_2ch`` reports a
@@ -220,7 +222,17 @@ fail, on copies of the models with one fix undone:
   mode, ``pipeline`` reports a violation of the liveness property after
   630,148 states;
 * with releases sent without waiting for earlier reads, ``pipeline`` reports
-  a read of a segment that the channel does not hold after 1,675 states.
+  a read of a segment that the channel does not hold after 1,675 states;
+* with the tail release for a held flit allowed in SPILL mode as well as in
+  POOL mode, ``channel`` releases a partly filled refill tail while refill
+  still appends to it, and reports a refill that starts a chain inside a
+  segment after 4,572 states.
+
+The same release without a held flit, in POOL mode, passes ``channel`` and
+``channel_2ch``. The release empties the part and returns the channel to
+LOCAL in the same step, so the next flit never finds the released segment.
+Decisions that meet in one cycle are not in the channel model, and the
+pipeline model does not have this release (see What the models leave out).
 
 Counterexamples
 ---------------
@@ -400,6 +412,12 @@ What the models leave out
   and the spill engine's ring-pointer memory.
 * In the pipeline model, DRAM. The spill engine appends spilled flits
   directly.
+* In the pipeline model, the output stall and the return to the bank. In
+  SPILL mode it holds the flit while the channel's local quota has room,
+  except the flit of a refused allocation, which spills in the next cycle. In
+  POOL mode every flit goes to the pool, and a partly filled pool tail is
+  never released. A tail release for a held flit in the same cycle as an
+  ingress or allocator decision is therefore not checked by either model.
 
 Reference model
 ---------------
@@ -412,7 +430,16 @@ rings, one credit event per dequeue and the register map with its reset
 values and AXI4-Lite error rules. Placement follows the interface
 specification (section Where a flit is stored) and the fixed rules above, so
 a full tail that has been read is released in every mode and a channel
-leaves SPILL only with a full tail.
+leaves SPILL for POOL only with a full tail.
+
+Each slice's output is ready or stalled, as a case sets it. A flit that the
+block would hold at the input is reported as a failed ``send``. With a ready
+output, that includes a flit for a channel in POOL or SPILL mode whose local
+quota has room again with a local segment free, until the case has drained the
+channel. Once nothing of the channel is left to read, its partly filled pool
+tail is released and the flit goes to the bank. With a stalled output such a
+flit goes to the pool or the ring, and a flit drained is reported as a
+failure.
 
 The model has no clock. After every command it lets refill move flits from
 DRAM into the pool as far as the quotas and the reserve allow, so the modes
@@ -443,6 +470,9 @@ A case in ``tests/cases/model_*.txt`` is a list of commands, one a line, with
      - the channel's mode
    * - ``expect credits SLICE CH N``
      - credit events of the channel so far
+   * - ``output SLICE ready|stalled``
+     - the slice's output takes flits (the default after ``reset``), or holds
+       one with ``tready`` low or ``crd_hold`` high
    * - ``reset``
      - ``rst_n``
 
@@ -450,7 +480,11 @@ A case in ``tests/cases/model_*.txt`` is a list of commands, one a line, with
 its output order, mode, ``CH_STATUS`` and credit count, and one line for each
 expectation that fails, and it exits with 1 if any did.
 ``python3 -m unittest model/test_cbuf_model.py`` runs every case and checks
-that a wrong expectation is reported.
+that a wrong expectation is reported. It also holds its own cases for a
+stalled output (every flit of the channel's capacity taken, with and without a
+pool quota, after egress has freed a local segment, and on a full bank) and for
+the return to the bank, including a producer that keeps one flit in and one
+out of a channel in POOL mode.
 
 .. list-table:: Cases
    :header-rows: 1

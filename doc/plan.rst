@@ -113,11 +113,13 @@ The channel's mode decides where a new flit goes:
      - the local tail segment, or a new local segment
      - a new segment is needed and the local quota or the bank is used up
    * - POOL
-     - the pool tail segment, or a new pool segment
+     - the pool tail segment, or a new pool segment, or it waits at the
+       input (see Return to the bank)
      - a new pool segment is refused (to SPILL), or the pool part is empty
        with no tail left (to LOCAL)
    * - SPILL
-     - the spill engine, or it waits at the input (see Spill and refill)
+     - the spill engine, or it waits at the input (see Spill and refill, and
+       Return to the bank)
      - the count of flits spilled and not yet refilled is zero, with a full
        refilled tail and no local room (to POOL), or the refilled tail has
        been read and released (to LOCAL)
@@ -151,9 +153,10 @@ bank. Egress releases a pool segment once it knows the number of the segment
 after it (from a hop response, an allocation grant or a refill append) and
 every pool read that it issued before has returned. A tail whose flits have all
 been read is released once those reads have returned, and its part becomes
-empty, if the tail is full, or if the channel is in SPILL mode with its count
-at zero. A partly filled tail is otherwise kept, because the next flit is
-written into it.
+empty, if the tail is full, if the channel is in SPILL mode with its count at
+zero, or if the channel is in POOL mode and ingress holds its next flit to
+return it to the bank. A partly filled tail is otherwise kept, because the next
+flit is written into it.
 
 Decisions taken in one cycle see each other. A tail that ingress links a
 successor to, or names in an allocation request, in the same cycle is not
@@ -212,21 +215,16 @@ either. A partial burst does not leave a hole: the next burst of the channel
 continues at the next flit. Refill packs the returned flits into the chain's
 open pool tail segment and takes a new segment only when that one is full.
 
-Ingress holds a flit that would spill at the head of its input in two cases.
-The channel table derives one flag for each channel from its own registers,
-so the decision adds one bit to the head flit's view of the table:
-
-* The count has reached the ring size (``RING_LOG2``, held at 4 to 12 by the
-  register block and sent to the slices). The count covers every flit on its
-  way to, in, or back from the ring, so a flit that is taken always finds a
-  free slot, and the spill engine never holds the slice's overflow queue. That
-  queue is shared by the pool writes and spilled flits of all channels of the
-  slice, and a wait in it would stop another channel's spill, and with it the
-  refill that frees the slice's reserve.
-* The channel is in SPILL and its local quota has room again (``local_room``).
-  A producer that kept up with refill would otherwise keep the count above
-  zero for as long as it sends. The flit waits until the pool and DRAM parts
-  have drained and the channel is back in LOCAL.
+Ingress holds a flit that would spill at the head of its input while the
+count has reached the ring size (``RING_LOG2``, held at 4 to 12 by the register
+block and sent to the slices). The channel table derives this flag
+(``spill_wait``) for each channel from its own registers, so the decision adds
+one bit to the head flit's view of the table. The count covers every flit on
+its way to, in, or back from the ring, so a flit that is taken always finds a
+free slot, and the spill engine never holds the slice's overflow queue. That
+queue is shared by the pool writes and spilled flits of all channels of the
+slice, and a wait in it would stop another channel's spill, and with it the
+refill that frees the slice's reserve.
 
 The flit of a refused allocation always spills, since its channel is not yet in
 SPILL. The slice leaves SPILL for POOL when its count after all of the cycle's
@@ -281,6 +279,30 @@ channels in SPILL. We add L for the write response of the last spilled flit,
 and 300 cycles to read the bank's 256 flits and release the last segments.
 That gives the bound in the interface specification. Spills of another slice
 take the ring pointer port ahead of refill and are not covered.
+
+Return to the bank
+~~~~~~~~~~~~~~~~~~
+
+A channel in POOL or SPILL mode whose local quota has room again
+(``local_room``), with a local segment free, goes back to the bank. Ingress
+holds its next flit at the head of the input and requests no pool segment for
+it. Egress drains the pool and DRAM parts, the channel returns to LOCAL, and
+the flit then goes to the bank. Without the hold, a producer that keeps up with
+egress would keep a flit in the pool or DRAM part for as long as it sends, and
+every flit would cost a pool write and a pool read, or a trip through DRAM.
+
+While the flit is held, nothing is written into the channel's pool tail, so
+in POOL mode egress releases a partly filled tail once it has been read, and
+the channel goes to LOCAL. In SPILL mode the tail is released as described
+under Spill and refill. A flit for which ingress has already requested a pool
+segment is not held, and takes the segment or spills as the answer decides.
+
+The flit is not held while the output is stalled (``fab_out_tvalid`` high and
+``fab_out_tready`` low) or while ``crd_hold`` stops egress, because the
+channel would not drain. It then goes to the pool or the ring as its mode
+decides, so a flit that the channel's capacity covers is taken while its ring
+has room. Egress registers the stall for ingress (``out_stalled``), so ingress
+sees a stall, and its end, one cycle late.
 
 Slice
 -----

@@ -77,11 +77,17 @@ class Block:
         self.pool_free = list(range(POOL_SEGMENTS))
         self.tenant_used = [0] * TENANTS
         self.reserve_used = [0] * SLICES
+        self.stalled = [False] * SLICES     # output valid and not ready, or the credit hold
 
     def channel(self, slice_number, channel_number):
         if not (0 <= slice_number < SLICES and 0 <= channel_number < CHANNELS):
             raise CaseError(f"no channel {channel_number} in slice {slice_number}")
         return self.channels[slice_number][channel_number]
+
+    def set_output(self, slice_number, stalled):
+        if not 0 <= slice_number < SLICES:
+            raise CaseError(f"no slice {slice_number}")
+        self.stalled[slice_number] = stalled
 
     # POOL ALLOCATOR
 
@@ -120,8 +126,9 @@ class Block:
         if not self.enable:
             raise CaseError("flit sent while CTRL.ENABLE is 0 would wait at the input")
         channel = self.channel(slice_number, channel_number)
-        if channel.mode == SPILL and self.local_room(slice_number, channel, any_free=False):
-            raise CaseError("flit for a spilling channel with local room would wait at the input")
+        if (channel.mode != LOCAL and self.local_room(slice_number, channel)
+                and not self.stalled[slice_number]):
+            self.return_to_bank(slice_number, channel_number)
 
         if channel.mode == LOCAL:
             tail = channel.local[-1] if channel.local else None
@@ -155,6 +162,18 @@ class Block:
         if len(channel.dram) >= 1 << self.ring_log2:
             raise CaseError("flit for a full DRAM ring would wait at the input")
         channel.dram.append(data)
+
+    # Back within its local quota, the channel holds the flit at the input
+    # until egress has drained its pool and DRAM parts. With nothing left to
+    # read, egress releases a partly filled pool tail at once.
+    def return_to_bank(self, slice_number, channel_number):
+        channel = self.channels[slice_number][channel_number]
+        if channel.order or channel.dram:
+            raise CaseError(f"flit for channel {slice_number} {channel_number} would wait at the"
+                            " input until its pool and DRAM parts drain")
+        assert channel.mode == POOL and len(channel.pool) == 1
+        self.release(slice_number, channel.pool.popleft())
+        channel.mode = LOCAL
 
     def local_room(self, slice_number, channel, any_free=True):
         return (len(channel.local) < min(channel.lquota, LOCAL_SEGMENTS)
@@ -197,6 +216,8 @@ class Block:
 
     def dequeue(self, slice_number, channel_number):
         channel = self.channel(slice_number, channel_number)
+        if self.stalled[slice_number]:
+            raise CaseError(f"output of slice {slice_number} is stalled")
         self.settle()
         if not channel.order:
             raise CaseError(f"channel {slice_number} {channel_number} has no flit to drain")
@@ -392,6 +413,10 @@ def run_case(lines, out=sys.stdout):
                           number(arguments[3]), channel.credits)
                 else:
                     raise CaseError(f"unknown expectation {kind}")
+            elif command == "output":
+                if arguments[1] not in ("ready", "stalled"):
+                    raise CaseError(f"unknown output state {arguments[1]}")
+                block.set_output(number(arguments[0]), arguments[1] == "stalled")
             elif command == "reset":
                 block.reset()
             else:

@@ -414,27 +414,40 @@ begin
   chan[c].lsegs := chan[c].lsegs - 1;
 end;
 
+function pool_tail_read(c: ch_t): boolean;
+begin
+  return chan[c].p_valid & !chan[c].ph_hop
+         & chan[c].ph_seg = chan[c].pt_seg & chan[c].ph_word = chan[c].pt_word;
+end;
+
+procedure release_pool_tail(c: ch_t);
+begin
+  alias ch: chan[c] do
+  release_pool(ch.pt_seg, c);
+  ch.p_valid := false;
+  undefine ch.ph_hop;
+  undefine ch.ph_seg;
+  undefine ch.ph_word;
+  undefine ch.pt_seg;
+  undefine ch.pt_word;
+  if ch.mode = POOL | ch.spilled = 0 then
+    ch.mode := LOCAL;
+  end;
+  end;
+end;
+
 -- The pool tail has been read to its end: release it and empty the
--- part. A partly filled tail is released only in SPILL mode with nothing
--- spilled in flight, because the next flit then opens a new episode. An
+-- part. A partly filled tail is released here only in SPILL mode with
+-- nothing spilled in flight, because the next flit then opens a new
+-- episode, and in POOL mode by "egress releases tail for held flit". An
 -- allocation that names the tail as predecessor keeps it.
 procedure check_tail_read(c: ch_t);
 begin
   alias ch: chan[c] do
-  if ch.p_valid then
-    if !ch.ph_hop & ch.ph_seg = ch.pt_seg & ch.ph_word = ch.pt_word
-       & (ch.pt_word = WORDS | (ch.mode = SPILL & ch.spilled = 0))
+  if pool_tail_read(c) then
+    if (ch.pt_word = WORDS | (ch.mode = SPILL & ch.spilled = 0))
        & !(pa_req & pa_ch = c & pa_prev_valid & pa_prev = ch.pt_seg) then
-      release_pool(ch.pt_seg, c);
-      ch.p_valid := false;
-      undefine ch.ph_hop;
-      undefine ch.ph_seg;
-      undefine ch.ph_word;
-      undefine ch.pt_seg;
-      undefine ch.pt_word;
-      if ch.mode = POOL | ch.spilled = 0 then
-        ch.mode := LOCAL;
-      end;
+      release_pool_tail(c);
     end;
   end;
   end;
@@ -670,9 +683,8 @@ begin
   retire_push(c, false);
 end;
 
--- A flit spills only while its channel's count is below the ring size, and
--- not in SPILL mode while the local quota has room, so that the channel drains
--- back to LOCAL. The flit of a refused allocation spills at once.
+-- A flit spills only while its channel's count is below the ring size. The
+-- flit of a refused allocation spills at once.
 procedure ingress_spill(c: ch_t);
 begin
   alias ch: chan[c] do
@@ -691,7 +703,7 @@ end;
 
 rule "ingress spills"
   in_valid & !pa_req & ovfn < OVFQ & chan[in_flit.ch].mode = SPILL
-  & chan[in_flit.ch].spilled < RING & chan[in_flit.ch].lsegs >= lquota
+  & chan[in_flit.ch].spilled < RING
 ==>
 begin
   ingress_spill(in_flit.ch);
@@ -813,6 +825,25 @@ end;
 
 
 -- EGRESS
+
+-- With local room and a free local segment, a channel in POOL or SPILL mode
+-- holds its next flit at the input while the output is ready. The model has
+-- no output, so the flit may instead go on to the pool or the ring by the
+-- ingress rules above, as with a stalled output. While it is held, egress
+-- releases a partly filled pool tail that has been read.
+function held_for_bank(c: ch_t): boolean;
+begin
+  return in_valid & in_flit.ch = c & !pa_req & chan[c].mode != LOCAL
+         & chan[c].lsegs < lquota & exists s: lseg_t do !lheld[s] end;
+end;
+
+rule "egress releases tail for held flit"
+  in_valid & held_for_bank(in_flit.ch) & chan[in_flit.ch].mode = POOL
+  & pool_tail_read(in_flit.ch) & chan[in_flit.ch].pt_word < WORDS
+==>
+begin
+  release_pool_tail(in_flit.ch);
+end;
 
 ruleset c: ch_t do
 rule "egress reads local"

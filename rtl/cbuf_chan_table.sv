@@ -457,14 +457,8 @@ module cbuf_chan_table
   // SPILL WAIT
   // The spill count covers every flit on its way to, in or back from the
   // ring, so a flit spilled below the ring size always finds a free slot and
-  // never waits in the shared overflow path. A channel in SPILL whose local
-  // quota has room again stops spilling until its pool and DRAM parts have
-  // drained and it is back in LOCAL.
-  always_comb begin
-    for (int i = 0; i < CHANNELS; i++) begin
-      spill_wait[i] = spill_full[i] || (mode[i] == MODE_SPILL && local_room[i]);
-    end
-  end
+  // never waits in the shared overflow path.
+  assign spill_wait = spill_full;
 
   // UNREAD BANK FLITS
   // The local part is older than the pool part, so the next readable flit is

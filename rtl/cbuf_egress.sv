@@ -29,6 +29,7 @@ module cbuf_egress
   input  logic                              head_valid,
   input  logic [CH_W-1:0]                   head_channel,
   input  logic                              keep_pool_tail,
+  input  logic                              recover_wait,
 
   // CHANNEL TABLE UPDATES
   output logic [CHANNELS-1:0]               egress_sel,
@@ -87,7 +88,8 @@ module cbuf_egress
   output logic [CH_W-1:0]                   fab_out_tdest,
   output logic                              deq_valid,
   output logic [CH_W-1:0]                   deq_channel,
-  input  logic                              crd_hold
+  input  logic                              crd_hold,
+  output logic                              out_stalled      // the output or the credit hold stops egress
 );
 
   localparam int INFLIGHT_W = $clog2(EGRESS_INFLIGHT + 1);
@@ -271,6 +273,7 @@ module cbuf_egress
   logic [PSEG_W-1:0]               pool_data_seg;
   logic [1:0]                      pool_data_word;
   logic [CHANNELS-1:0]             head_sel;
+  logic [CHANNELS-1:0]             recover_sel;
   logic [CHANNELS-1:0]             tail_free;
   logic [CHANNELS-1:0]             drain_pick;
   logic [PSEG_W-1:0]               drain_seg;
@@ -281,12 +284,15 @@ module cbuf_egress
     data_sel[pool_data_channel] = 1'b1;
     head_sel = '0;
     head_sel[head_channel] = head_valid && keep_pool_tail;
+    recover_sel = '0;
+    recover_sel[head_channel] = recover_wait;
     data_view = '0;
     for (int i = 0; i < CHANNELS; i++) begin
       tail_view[i] = {pool_held[i], pool_tail_seg[i], pool_tail_word[i]};
       data_view = data_view | (tail_view[i] & {TAIL_W{data_sel[i]}});
       tail_free[i] = pool_held[i] && pool_tail_read[i] && !head_sel[i] &&
-                     ((pool_tail_word[i] == 2'd3) || (mode[i] == MODE_SPILL && spill_zero[i]));
+                     ((pool_tail_word[i] == 2'd3) || (mode[i] == MODE_SPILL && spill_zero[i]) ||
+                      (mode[i] == MODE_POOL && recover_sel[i]));
     end
     drain_pick = tail_free & ~lower_or(tail_free);
     drain_seg = '0;
@@ -443,6 +449,7 @@ module cbuf_egress
     if (!rst_n) begin
       inflight <= '0;
       hold_q <= 1'b0;
+      out_stalled <= 1'b0;
       egress_read_q <= '0;
     end else begin
       if ((egress_sel | egress_read_q) != '0) begin
@@ -451,6 +458,7 @@ module cbuf_egress
       inflight <= inflight + INFLIGHT_W'(issue_local || issue_pool) -
                   INFLIGHT_W'(fab_out_tvalid && fab_out_tready);
       hold_q <= crd_hold;
+      out_stalled <= (fab_out_tvalid && !fab_out_tready) || crd_hold;
     end
   end
 

@@ -24,6 +24,7 @@ module cbuf_ingress
   input  logic [CHANNELS-1:0][1:0]          pool_tail_word,
   input  logic [CHANNELS-1:0]               spill_zero,
   input  logic [CHANNELS-1:0]               spill_wait,
+  input  logic                              out_stalled,
 
   // TAILS RELEASED IN THIS CYCLE
   input  logic                              release_tail,
@@ -47,6 +48,7 @@ module cbuf_ingress
   output mode_t                             ingress_mode,
   output logic                              ingress_spill,
   output logic                              keep_pool_tail,  // the head channel's pool tail stays
+  output logic                              recover_wait,    // the head flit waits for its channel to drain
 
   // HEAD FLIT, FOR EGRESS
   output logic                              head_valid,
@@ -128,6 +130,7 @@ module cbuf_ingress
   logic                local_new;
   logic                pool_append;
   logic                new_local_part;
+  logic                recover;
   logic                to_bank;
   logic                to_pool;
   logic                to_spill;
@@ -189,12 +192,22 @@ module cbuf_ingress
   assign local_new = head_local_room && free_any;
   assign pool_append = head_pool_held && (head_pool_tail_word != 2'd3);
 
+  // RETURN TO THE BANK
+  // A channel in POOL or SPILL whose local quota has room again, with a
+  // segment free, holds its next flit at the input while egress drains it,
+  // so that its pool and DRAM parts empty and it goes back to LOCAL. While
+  // the output or the credit hold stops egress the flit goes on to the pool
+  // or the ring as before, since nothing would drain.
+  assign recover = (head_mode != MODE_LOCAL) && head_local_room && free_any && !out_stalled;
+
   always_comb begin
     if (alloc_state == ALLOC_DONE && alloc_ok) begin
       dest = DEST_POOL_NEW;
     end else if (alloc_state == ALLOC_DONE) begin
       dest = DEST_SPILL;
     end else if (alloc_state == ALLOC_WAIT) begin
+      dest = DEST_WAIT;
+    end else if (recover) begin
       dest = DEST_WAIT;
     end else if (head_mode == MODE_SPILL) begin
       dest = DEST_SPILL;
@@ -249,6 +262,10 @@ module cbuf_ingress
                            (alloc_state == ALLOC_IDLE && dest == DEST_ALLOC) ||
                            (take && to_pool) ||
                            (take && to_spill && head_pool_tail_word != 2'd3));
+
+  // A partly filled pool tail of a channel in POOL is released once read
+  // while its next flit waits here, since nothing is appended to it then.
+  assign recover_wait = head_valid && (alloc_state == ALLOC_IDLE) && recover;
 
   // LOCAL ALLOCATOR AND LINKS
   assign free_pop = take && (dest == DEST_LOCAL_NEW);

@@ -110,6 +110,7 @@ module cbuf_slice
   logic [CHANNELS-1:0]               read_three;
   logic [CHANNELS-1:0]               spill_zero;
   logic [CHANNELS-1:0]               spill_wait;
+  logic                              out_stalled;
   logic [CHANNELS-1:0]               pool_tail_read;
 
   // INGRESS UPDATES
@@ -128,6 +129,7 @@ module cbuf_slice
   mode_t                             ingress_mode;
   logic                              ingress_spill;
   logic                              keep_pool_tail;
+  logic                              recover_wait;
   logic                              head_valid;
   logic [CH_W-1:0]                   head_channel;
 
@@ -204,6 +206,7 @@ module cbuf_slice
     .pool_tail_word            (pool_tail_word),
     .spill_zero                (spill_zero),
     .spill_wait                (spill_wait),
+    .out_stalled               (out_stalled),
     .release_tail             (release_tail),
     .release_channel          (release_channel),
     .drain_valid               (drain_valid),
@@ -223,6 +226,7 @@ module cbuf_slice
     .ingress_mode              (ingress_mode),
     .ingress_spill             (ingress_spill),
     .keep_pool_tail            (keep_pool_tail),
+    .recover_wait              (recover_wait),
     .head_valid            (head_valid),
     .head_channel          (head_channel),
     .free_any              (free_any),
@@ -402,6 +406,7 @@ module cbuf_slice
     .head_valid     (head_valid),
     .head_channel   (head_channel),
     .keep_pool_tail (keep_pool_tail),
+    .recover_wait   (recover_wait),
     .egress_sel        (egress_sel),
     .egress_read_q     (egress_read_q),
     .egress_local      (egress_local),
@@ -450,7 +455,8 @@ module cbuf_slice
     .fab_out_tdest  (fab_out_tdest),
     .deq_valid      (deq_valid),
     .deq_channel    (deq_channel),
-    .crd_hold       (crd_hold)
+    .crd_hold       (crd_hold),
+    .out_stalled    (out_stalled)
   );
 
   // FEEDTHROUGHS
