@@ -89,7 +89,11 @@ runs start from random state. After that:
   of its pool part, in POOL mode, and none is left in SPILL. ``STATUS`` must
   show every other segment free, and ``TENANT_USED`` must account for the
   tails held, less at most one reserve segment for each slice. Where every
-  tail is full, no segment may be held.
+  tail is full, no segment may be held. A phase asks for this only where it
+  knows every channel's tails, because a channel that goes back to the bank
+  while its producer goes on can leave a partly filled segment in the bank or
+  release one in the pool, so that a flit count divisible by four no longer
+  means full tails.
 * ``POOL_LAT_MAX`` is read at the end of every run that reads the pool and must
   lie between 4 and 9. A run without pool reads expects 0.
 * A watchdog ends a run that exceeds its cycle budget.
@@ -158,16 +162,20 @@ Runs
        segments while two slices stream from the pool, the last word of a full
        local tail read as the next segment opens (12 timings), 36 pool writes
        of slice 0 taking twelve channels in turn while all four slices read
-       100 flits each from the pool, 12 flits streamed from the pool by every
-       channel of every slice in turn, a pool channel read between a channel
-       in the bank's first macro row and one in its second, then 32 flits
-       streamed from the pool by each slice four times, after 0 to 3 flits of
-       another channel
+       100 flits each from the pool, then after ``rst_n`` 12 flits streamed
+       from the pool by every channel of every slice in turn, a pool channel
+       read between a channel in the bank's first macro row and one in its
+       second, then 32 flits streamed from the pool by each slice four times,
+       after 0 to 3 flits of another channel, then after another ``rst_n`` a
+       burst of 100 flits into the pool with the output stalled, followed by
+       a steady producer, on slice 0 and then on every slice at once
      - 56 flits in 56 consecutive cycles, pool use and mode in ``CH_STATUS`` and
        ``TENANT_USED``, the pool free after each phase, ``POOL_LAT_MAX`` after
        each phase, the last 28 writes taken within 5 cycles each plus 10, data
        of two-step hops on every channel and from every outstanding-read entry,
-       second-row flits that wait behind a pool response
+       second-row flits that wait behind a pool response, LOCAL mode and one
+       flit a cycle on every loaded port after the burst, within the bound of
+       the interface specification
      - R1, R2, R6, S2, S6, model 1, 2, 7, 9
    * - ``+test=links``
      - each slice in turn fills one frozen channel with 100, 101, 102 and 103
@@ -195,13 +203,16 @@ Runs
        holds the reserve with its read data held back, and every channel of
        every slice filling its ring in turn with read data held back, and
        after another ``rst_n`` a burst that spills on every slice followed by
-       traffic at the ports' rate
+       traffic at the ports' rate, then four channels offered exactly their
+       capacity with the output stalled and ``crd_ready`` high, each after
+       ``rst_n``
      - order and data through DRAM, ring addresses, the read-after-response
        and write-after-read-data rules in the memory model, mode and counts in
        ``CH_STATUS`` at each step, POOL mode once the refilled segment is full
        and no DRAM write after it, pool accounting, every flit out after a
        full ring, no flit spilled past a full ring on any channel, LOCAL mode
-       and one flit a cycle on every port after a spill
+       and one flit a cycle on every port after a spill, every flit that the
+       capacity covers taken with the output stalled
      - R3, R4, R14, S1, S5, model 3, 4, 5, 6, 8, 10
    * - ``+test=credit``
      - full load on eight local channels of every slice, 12 bursts of
@@ -264,7 +275,7 @@ slice 2 channel 10 (number 42) spills alone, and again before channel 11
 (number 43) spills alone, so that the search wraps to each channel of that
 pair.
 
-The spill run ends with two phases that start from ``rst_n``, so that every
+The spill run ends with three phases that start from ``rst_n``, so that every
 tenant quota is 0 and the refill reserve of slice 0 is free. In the first,
 channel 1 of slice 0 (local quota 0) spills one flit, and the memory takes the
 refill read and holds its data back. With the output and ``crd_ready`` held
@@ -301,6 +312,67 @@ both go high, later than the last write to DRAM. From then on ``CH_STATUS`` of
 every channel 0 must show LOCAL mode and nothing in DRAM, at the start and at
 the end of a window of 4000 cycles, and every port must take and give at least
 990 flits per 1000 cycles in the window.
+
+In the third, a channel is offered exactly its capacity, one flit a cycle,
+while its output is low and ``crd_ready`` stays high. Egress then reads up to
+12 flits ahead of the stalled output and releases their local segments, so the
+channel spills while its local quota has room. The interface specification,
+section Where a flit is stored, lets such a flit wait only while the output
+takes flits, so each flit must be taken within 300 cycles of the one before.
+Each case starts from ``rst_n``:
+
+* channel 15 of slice 3, with a local quota of 2 segments, a tenant quota of
+  3 segments and a ring of 32 flits, takes 52 flits. Every other channel has
+  local quota 0 and a tenant with quota 0.
+* channel 6 of slice 1, with a local quota of 2 segments, tenant quota 0 and a
+  ring of 16 flits, takes 24 flits. Egress can release the first local
+  segment before the ninth flit arrives, and the channel may then spill only
+  once egress is full and releases no more segments. The case is therefore run
+  again with ``crd_ready`` low until 16 flits are taken and ``CH_STATUS``
+  shows SPILL mode, so that the local segments are released while the channel
+  spills. With fewer, refill can bring every spilled flit back into a full
+  reserve segment and the channel moves to the pool. In both runs channel 7
+  (local quota 1) then sends one flit, which must be taken too.
+* channel 0 of slice 0 (local quota 64) takes 256 flits and channel 1 (local
+  quota 8) takes 8, which fill the bank. Channel 2 (local quota 8, tenant
+  quota 0, ring of 32 flits) then takes 8 flits.
+
+With the output still low, ``CH_STATUS`` of each channel must account for
+every flit it holds, less at most 12 past the scheduler, with SPILL mode
+wherever flits are in DRAM, and some flits must have gone to DRAM. Once the
+output is ready every flit must leave in order, and the channels must end in
+LOCAL mode with the pool free.
+
+The pool run also ends with two phases that start from ``rst_n``. In the
+first, channel 0 of slice 0 has a local quota of 16 segments and tenant 1 a
+pool quota of 24 segments, and every other channel has a local quota of 4
+segments. With the output low and ``crd_ready`` high the channel takes 100
+flits, of which 24 to 36 go to the pool, and ``CH_STATUS`` must show POOL mode
+with nothing written to DRAM. The output then goes high, and the producer
+offers a flit in every cycle in which the channel has fewer than 64 flits
+outstanding, which the local quota covers. ``CH_STATUS`` must show LOCAL mode
+within 3000 cycles, and the port must take and give at least 990 flits per
+1000 cycles in the next 10,000 cycles. The second phase loads channel 0 of
+every slice in the same way at once, with tenant N + 1 for slice N.
+
+The interface specification, section Fabric ports, bounds the time after which
+a slice takes and gives one flit a cycle again after a burst into the pool. The
+burst writes the pool while the output is stalled, so the bench counts from the
+cycle in which the output goes high. Each segment in ``TENANT_USED`` counts as
+four flits in the pool. The rest of the readable count in ``CH_STATUS``, plus
+the 12 flits that egress may hold past its scheduler, counts as flits in the
+bank. The design reads 88 readable flits and 7 segments on every port, which
+gives 72 flits in the bank, 28 in the pool and a bound of 284 cycles. The first
+100 cycles in a row with a flit in and a flit out must start within the bound
+on every loaded port. The producer offers nothing until its channel has fewer
+than 64 flits outstanding, and that time is not subtracted, because the bound
+is on the slice. The run also prints the cycles until ``CH_STATUS`` first reads
+LOCAL mode (a polled value, given with the last read in POOL mode).
+
+Before every channel streams from the pool, the pool run resets the core. A
+channel that went back to the bank in an earlier phase may hold a partly
+filled local segment, and its next 12 flits would then end in a partly filled
+pool tail.
 
 The reset_lite run ends with ``rst_axil_n`` shortly after a write of
 ``CH_CFG[1][3]`` is taken. The write carries the register's present value, so

@@ -56,6 +56,17 @@ module cbuf_tb;
   localparam int SPILL_WINDOW = 4000;
   localparam int RING_FLITS = 16;                     // ring size at RING_LOG2 4
   localparam int SPILL_RATE_MIN = 990;                // flits per 1000 cycles each way once SPILL has ended
+  localparam int TAKE_WAIT = 300;                     // most cycles between two flits that the capacity covers
+  // Return to one flit a cycle after a burst into the pool
+  localparam int POOL_BURST = 100;                    // flits taken with the output stalled
+  localparam int POOL_LOCAL = 64;                     // flits that a local quota of 16 segments covers
+  localparam int POOL_SETTLE = 3000;                  // cycles from the output's release to the window
+  localparam int POOL_WINDOW = 10000;
+  localparam int POOL_STRETCH = 100;                  // cycles in a row with a flit in and out
+  localparam int POOL_RATE_MIN = SPILL_RATE_MIN;
+  localparam int POOL_RETURN = 100;                   // cycles from the output's release to full rate
+  localparam int POOL_RETURN_BANK = 1;                // added for each flit held in the bank
+  localparam int POOL_RETURN_POOL = 4;                // added for each flit held in the pool
 
   // CLOCKS AND RESETS
   real  period_ns = 1.1765;
@@ -409,6 +420,8 @@ module cbuf_tb;
   longint window_cycles = 0;
   longint window_in [PORTS];
   longint window_out [PORTS];
+  int     both_streak [PORTS];                      // cycles in a row with a flit in and out
+  longint full_rate_from [PORTS] = '{default: -1};  // first cycle of the first POOL_STRETCH of them
 
   // RESET STATE
   logic rst_last = 0;
@@ -535,6 +548,16 @@ module cbuf_tb;
       out_last_ready[port] = out_tready[port];
       out_last_data[port] = out_tdata[port];
       out_last_dest[port] = out_tdest[port];
+    end
+
+    // FULL RATE
+    for (int port = 0; port < PORTS; port++) begin
+      if (live && in_tvalid[port] && in_tready[port] === 1'b1 && out_tvalid[port] === 1'b1 && out_tready[port])
+        both_streak[port]++;
+      else
+        both_streak[port] = 0;
+      if (both_streak[port] == POOL_STRETCH && full_rate_from[port] < 0)
+        full_rate_from[port] = cycle - (POOL_STRETCH - 1);
     end
 
     // CREDIT PORT
@@ -1520,6 +1543,25 @@ module cbuf_tb;
     end
   endtask
 
+  task automatic wait_taken(int port, int channel, int count, input string what);
+    int waited;
+    int last;
+    waited = 0;
+    last = sent[port][channel];
+    while (sent[port][channel] < count) begin
+      @(posedge clk);
+      if (sent[port][channel] != last) begin
+        last = sent[port][channel];
+        waited = 0;
+      end else if (++waited > TAKE_WAIT) begin
+        fail($sformatf("%s: slice %0d took %0d of %0d flits of channel %0d, and none in the last %0d cycles",
+                       what, port, sent[port][channel], count, channel, TAKE_WAIT));
+        dump_state();
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_offered(int port, int timeout, string what);
     int waited;
     waited = 0;
@@ -2289,7 +2331,7 @@ module cbuf_tb;
     longint base;
     longint first;
     int writers [12] = '{0, 1, 2, 3, 4, 5, 7, 8, 9, 10, 11, 12};
-    watchdog_cycles = 40000;
+    watchdog_cycles = 80000;
 
     set_rings(RING_BASE, 4);
     configure_tenants(15);
@@ -2448,9 +2490,16 @@ module cbuf_tb;
       top_up(port, 8);
     drain(3000, "pool writes against reads");
     check_pool_empty("pool writes against reads");
+    check_pool_latency("pool writes against reads", latency);
 
     // Every channel of every slice streams three pool segments with the other slices idle, so
-    // that each channel's reads run two segments ahead of the last link resolved
+    // that each channel's reads run two segments ahead of the last link resolved. A channel that
+    // went back to the bank in an earlier phase may have left a partly filled local tail, which
+    // would split the next 12 flits between the bank and a partly filled pool tail, so the core
+    // is reset first and every channel starts empty.
+    restart_core(4);
+    configure_tenants(15);
+    set_enable(1);
     for (int port = 0; port < PORTS; port++)
       for (int channel = 0; channel < CHANNELS; channel++)
         set_channel(port, channel, 0, 6);
@@ -2510,6 +2559,163 @@ module cbuf_tb;
     drain(1000, "pool streams at every read offset");
     check_pool_empty("pool streams at every read offset");
     check_pool_latency("pool", latency);
+
+    pool_under_load(PORTS'(1), "pool under load, slice 0");
+    pool_under_load('1, "pool under load, every slice");
+  endtask
+
+  // Channel 0 of each slice in the mask (local quota 16 segments, tenant N + 1 with 24 pool
+  // segments) takes 100 flits with its output stalled and ends in POOL mode. Once the output is
+  // released, the producer keeps up to 64 flits outstanding, which the local quota covers, so
+  // the channel must return to LOCAL mode and the slice to one flit a cycle each way.
+  task automatic pool_under_load(logic [PORTS-1:0] ports, input string what);
+    logic [31:0] data;
+    int readable [PORTS];
+    int segments [PORTS];
+    logic [31:0] status [PORTS];
+    longint local_after [PORTS];
+    longint pool_after [PORTS];
+    longint taken;
+    longint released;
+    int beats;
+    int latency;
+    int rate_in;
+    int rate_out;
+    int bank_flits;
+    int pool_flits;
+    int bound;
+    bit waiting;
+
+    restart_core(4);
+    for (int port = 0; port < PORTS; port++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (channel != 0 || !ports[port])
+          set_channel(port, channel, 4, 0);
+    for (int port = 0; port < PORTS; port++)
+      if (ports[port]) begin
+        set_channel(port, 0, 16, port + 1);
+        set_tenant_quota(port + 1, 24);
+      end
+    set_enable(1);
+
+    // Burst into the pool
+    beats = mem_write_beats;
+    for (int port = 0; port < PORTS; port++)
+      if (ports[port]) begin
+        set_ready(port, READY_OFF);
+        send(port, 0, POOL_BURST);
+      end
+    for (int port = 0; port < PORTS; port++)
+      if (ports[port])
+        wait_taken(port, 0, POOL_BURST, what);
+    taken = cycle;
+    wait_cycles(60);
+    for (int port = 0; port < PORTS; port++)
+      if (ports[port]) begin
+        reg_read(ch_status_address(port, 0), data);
+        readable[port] = int'(data[9:0]);
+        if (data[13:12] != MODE_POOL || data[31:16] != 0 || readable[port] > POOL_BURST
+            || readable[port] < POOL_BURST - EGRESS_INFLIGHT)
+          fail($sformatf("%s: CH_STATUS[%0d][0] is %h after the burst, expected POOL mode with %0d to %0d readable",
+                         what, port, data, POOL_BURST - EGRESS_INFLIGHT, POOL_BURST));
+        reg_read(ADDR_TENANT_USED + 16'(4 * (port + 1)), data);
+        segments[port] = int'(data);
+        if (segments[port] < (POOL_BURST - POOL_LOCAL - EGRESS_INFLIGHT) / 4 || segments[port] > (POOL_BURST - POOL_LOCAL) / 4)
+          fail($sformatf("%s: TENANT_USED[%0d] is %0d after the burst, expected %0d to %0d", what, port + 1,
+                         segments[port], (POOL_BURST - POOL_LOCAL - EGRESS_INFLIGHT) / 4, (POOL_BURST - POOL_LOCAL) / 4));
+      end
+    if (mem_write_beats != beats)
+      fail($sformatf("%s: %0d flits written to DRAM, expected none", what, mem_write_beats - beats));
+
+    // Release under a steady producer
+    for (int port = 0; port < PORTS; port++)
+      if (ports[port]) begin
+        generate_on(port, CHANNELS'(1), POOL_LOCAL, 100);
+        full_rate_from[port] = -1;
+        local_after[port] = -1;
+        pool_after[port] = -1;
+        set_ready(port, READY_ON);
+      end
+    released = cycle;
+
+    // CH_STATUS is polled, so each return to LOCAL mode lies between the last read in POOL mode
+    // and the first in LOCAL mode.
+    waiting = 1;
+    while (waiting && cycle - released < POOL_SETTLE) begin
+      waiting = 0;
+      for (int port = 0; port < PORTS; port++)
+        if (ports[port] && local_after[port] < 0) begin
+          reg_read(ch_status_address(port, 0), status[port]);
+          if (status[port][13:12] == MODE_LOCAL)
+            local_after[port] = cycle - released;
+          else begin
+            pool_after[port] = cycle - released;
+            waiting = 1;
+          end
+        end
+    end
+    for (int port = 0; port < PORTS; port++)
+      if (ports[port] && local_after[port] < 0)
+        fail($sformatf("%s: CH_STATUS[%0d][0] is %h %0d cycles after the output's release, expected LOCAL mode",
+                       what, port, status[port], cycle - released));
+    while (cycle - released < POOL_SETTLE)
+      @(posedge clk);
+
+    // Window
+    for (int port = 0; port < PORTS; port++)
+      if (ports[port])
+        check_channel_status(port, 0, MODE_LOCAL, 0, POOL_LOCAL, 0, 0, {what, ", window start"});
+    open_window();
+    wait_cycles(POOL_WINDOW);
+    window_open = 0;
+    for (int port = 0; port < PORTS; port++)
+      if (ports[port]) begin
+        rate_in = rate_per_kcycle(window_in[port]);
+        rate_out = rate_per_kcycle(window_out[port]);
+        $display("NOTE %s: fab%0d %0d flits in and %0d out in %0d cycles", what, port, window_in[port],
+                 window_out[port], window_cycles);
+        if (rate_in < POOL_RATE_MIN || rate_out < POOL_RATE_MIN)
+          fail($sformatf("%s: fab%0d %0d flits in and %0d out per 1000 cycles, expected %0d or more",
+                         what, port, rate_in, rate_out, POOL_RATE_MIN));
+        check_channel_status(port, 0, MODE_LOCAL, 0, POOL_LOCAL, 0, 0, {what, ", window end"});
+      end
+
+    // Recovery, counted from the output's release, which follows the burst's last pool write.
+    // Each pool segment held counts as four flits, and EGRESS_INFLIGHT flits past the scheduler
+    // count as held in the bank. The producer's wait for its limit is not taken off.
+    $display("NOTE %s: burst taken %0d cycles before the output's release", what, released - taken);
+    for (int port = 0; port < PORTS; port++)
+      if (ports[port]) begin
+        pool_flits = 4 * segments[port];
+        bank_flits = readable[port] - pool_flits + EGRESS_INFLIGHT;
+        bound = POOL_RETURN + POOL_RETURN_BANK * bank_flits + POOL_RETURN_POOL * pool_flits;
+        $display("NOTE %s: fab%0d released holding %0d readable flits, %0d in the bank with %0d past the scheduler and %0d in %0d pool segments",
+                 what, port, readable[port], bank_flits, EGRESS_INFLIGHT, pool_flits, segments[port]);
+        if (local_after[port] >= 0)
+          $display("NOTE %s: fab%0d LOCAL mode read %0d cycles after the release, last read in POOL mode at %0d",
+                   what, port, local_after[port], pool_after[port]);
+        if (full_rate_from[port] >= 0) begin
+          $display("NOTE %s: fab%0d first %0d cycles in a row with a flit in and out start %0d cycles after the release, bound %0d",
+                   what, port, POOL_STRETCH, full_rate_from[port] - released, bound);
+          if (full_rate_from[port] - released > bound)
+            fail($sformatf("%s: fab%0d first took and gave a flit in each of %0d cycles in a row %0d cycles after the output's release, expected %0d at most",
+                           what, port, POOL_STRETCH, full_rate_from[port] - released, bound));
+        end else
+          fail($sformatf("%s: fab%0d never took and gave a flit in each of %0d cycles in a row", what, port,
+                         POOL_STRETCH));
+      end
+
+    generators_off();
+    wait_inputs_done(1000, what);
+    for (int port = 0; port < PORTS; port++)
+      if (ports[port])
+        top_up(port, 0);
+    drain(3000, what);
+    for (int port = 0; port < PORTS; port++)
+      if (ports[port])
+        check_channel_status(port, 0, MODE_LOCAL, 0, 0, 0, 0, {what, ", drained"});
+    check_pool_empty(what);
+    check_pool_latency(what, latency);
   endtask
 
   // REMEMBERED LINKS
@@ -2780,6 +2986,7 @@ module cbuf_tb;
 
     test_spill_full_ring();
     test_spill_under_load();
+    test_spill_with_room();
   endtask
 
   // A core reset first, so that every tenant quota is 0 and the reserve of slice 0 is free.
@@ -2914,6 +3121,130 @@ module cbuf_tb;
     drain(3000, "spill under load");
     check_pool_empty("spill under load", 0);
     check_pool_latency("spill under load", latency);
+  endtask
+
+  // ROOM IN THE LOCAL QUOTA
+  task automatic restart_core(int ring_log2);
+    core_reset_assert();
+    wait_cycles(10);
+    core_reset_release();
+    mem_aw_ready_pct = 100;
+    mem_w_ready_pct = 100;
+    mem_ar_ready_pct = 100;
+    mem_b_delay_max = 2;
+    mem_r_delay_max = 2;
+    mem_r_gap_pct = 0;
+    mem_r_hold = 0;
+    credit_mode = READY_ON;
+    set_ready_all(READY_ON);
+    set_rings(RING_BASE, ring_log2);
+  endtask
+
+  // With the output stalled, a channel keeps its flits readable or in DRAM, except for those
+  // past the egress scheduler, and a channel with flits in DRAM is in SPILL mode.
+  task automatic check_stalled(int port, int channel, int ring, input string what);
+    logic [31:0] data;
+    int held;
+    int stored;
+    held = outstanding(port, channel);
+    reg_read(ch_status_address(port, channel), data);
+    stored = int'(data[9:0]) + int'(data[31:16]);
+    if (stored > held || stored < held - EGRESS_INFLIGHT || int'(data[31:16]) > ring
+        || (data[31:16] != 0 && data[13:12] != MODE_SPILL) || data[13:12] == 2'd3)
+      fail($sformatf("%s: CH_STATUS[%0d][%0d] is %h (mode %0d, %0d readable, %0d in DRAM) with %0d flits held and the output stalled, of which at most %0d may be past the egress scheduler",
+                     what, port, channel, data, data[13:12], data[9:0], data[31:16], held, EGRESS_INFLIGHT));
+    $display("NOTE %s: slice %0d channel %0d holds %0d flits, CH_STATUS mode %0d, %0d readable, %0d in DRAM",
+             what, port, channel, held, data[13:12], data[9:0], data[31:16]);
+  endtask
+
+  // A burst that the channel's capacity covers, taken one flit a cycle while the output stays
+  // stalled
+  task automatic burst_stalled(int port, int channel, int count, int ring, input string what);
+    int target;
+    target = sent[port][channel] + count;
+    send(port, channel, count);
+    wait_taken(port, channel, target, what);
+    wait_cycles(100);
+    check_stalled(port, channel, ring, what);
+  endtask
+
+  task automatic release_stalled(int port, logic [CHANNELS-1:0] channels, int beats, input string what);
+    int latency;
+    if (mem_write_beats == beats)
+      fail($sformatf("%s: no flit went to DRAM, so the case did not spill", what));
+    set_ready(port, READY_ON);
+    drain(3000, what);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channels[channel])
+        check_channel_status(port, channel, MODE_LOCAL, 0, 0, 0, 0, what);
+    check_pool_empty(what);
+    check_pool_latency(what, latency);
+  endtask
+
+  // A spilling channel whose local quota has room again, because egress has read ahead of a
+  // stalled output or because the bank was full, must take every flit that its capacity covers
+  // while its ring has room. Each case offers exactly that capacity with one output stalled and
+  // crd_ready high.
+  task automatic test_spill_with_room();
+    int beats;
+
+    // 8 local, 12 in the pool of tenant 2 and 32 in the ring
+    restart_core(5);
+    set_tenant_quota(2, 3);
+    for (int port = 0; port < PORTS; port++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        set_channel(port, channel, 0, 7);
+    set_channel(3, 15, 2, 2);
+    set_enable(1);
+    set_ready(3, READY_OFF);
+    beats = mem_write_beats;
+    burst_stalled(3, 15, 52, 32, "spill with room, pool and ring");
+    release_stalled(3, CHANNELS'(1) << 15, beats, "spill with room, pool and ring");
+
+    // 8 local and 16 in the ring, with tenant quota 0. Channel 7 then sends one flit, which its
+    // local quota covers.
+    restart_core(4);
+    set_channel(1, 6, 2, 0);
+    set_channel(1, 7, 1, 0);
+    set_enable(1);
+    set_ready(1, READY_OFF);
+    beats = mem_write_beats;
+    burst_stalled(1, 6, 24, 16, "spill with room, ring only");
+    burst_stalled(1, 7, 1, 16, "spill with room, ring only");
+    release_stalled(1, CHANNELS'('b11) << 6, beats, "spill with room, ring only");
+
+    // The same with egress held until the channel has spilled, so that its local segments are
+    // released only while it is in SPILL mode
+    restart_core(4);
+    set_channel(1, 6, 2, 0);
+    set_channel(1, 7, 1, 0);
+    set_enable(1);
+    set_ready(1, READY_OFF);
+    credit_mode = READY_OFF;
+    beats = mem_write_beats;
+    send(1, 6, 16);
+    wait_taken(1, 6, 16, "spill with room, egress held");
+    wait_cycles(60);
+    check_channel_status(1, 6, MODE_SPILL, 8, 15, 1, 8, "spill with room, egress held");
+    credit_mode = READY_ON;
+    burst_stalled(1, 6, 8, 16, "spill with room, egress held");
+    burst_stalled(1, 7, 1, 16, "spill with room, egress held");
+    release_stalled(1, CHANNELS'('b11) << 6, beats, "spill with room, egress held");
+
+    // Channels 0 and 1 fill the bank, and channel 2 spills with its local quota unused
+    restart_core(5);
+    set_channel(0, 0, 64, 0);
+    set_channel(0, 1, 8, 0);
+    set_channel(0, 2, 8, 0);
+    set_enable(1);
+    set_ready(0, READY_OFF);
+    beats = mem_write_beats;
+    burst_stalled(0, 0, 256, 32, "spill with room, full bank");
+    burst_stalled(0, 1, 8, 32, "spill with room, full bank");
+    burst_stalled(0, 2, 8, 32, "spill with room, full bank");
+    check_stalled(0, 0, 32, "spill with room, full bank");
+    check_stalled(0, 1, 32, "spill with room, full bank");
+    release_stalled(0, CHANNELS'('b111), beats, "spill with room, full bank");
   endtask
 
   // CREDITS
