@@ -267,11 +267,18 @@ foreach round {1 2 3 4} {
   foreach pin $violators {
     set net [get_nets -of_objects $pin]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver] && [llength [get_ports -quiet -of_objects $net]]} {
+      puts "ECO 2: [get_full_name $net] is driven by a port and is left as it is"
+      continue
+    }
     if {[llength $driver] != 1} {
       error "ECO 2: [get_full_name $net] has no single driver"
     }
     if {$round > 2} {
-      dict lappend far $net $pin
+      # The driver's own pin stays on its net, which the buffer's input joins.
+      if {[[sta::sta_to_db_pin $pin] getIoType] ne "OUTPUT"} {
+        dict lappend far $net $pin
+      }
       continue
     }
     set inst [$driver instance]
