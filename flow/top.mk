@@ -4,6 +4,13 @@ TOP_CONFIG = $(CURDIR)/flow/mastic_cbuf/config.mk
 TOP_WORK = $(FLOW_BUILD)/mastic_cbuf
 TOP_RESULTS = $(TOP_WORK)/results/asap7/mastic_cbuf/base
 TOP_CORES ?= 6
+# Global routes with the allocator's reserves before detailed routing
+# (top-alloc-grt below).
+TOP_ALLOC_REROUTE ?= 1
+TOP_ALLOC_STAMP = $(TOP_RESULTS)/5_1_grt_alloc_reroute.stamp
+ifeq ($(TOP_ALLOC_REROUTE),1)
+  TOP_ALLOC_GRT = top-alloc-grt
+endif
 # THE ROUTED ECO
 # Ahead of fill the routed top is repaired by the routed ECO
 # (eco_route.tcl; doc/floorplan_top.rst, section Routed ECO), which routes
@@ -67,11 +74,11 @@ top-cts:
 top-grt:
 	$(TOP_FLOW) grt
 
-top-route:
+top-route: $(TOP_ALLOC_GRT)
 	$(TOP_FLOW) route
 
 # Density fill, the final report with extraction, and the GDS.
-top-final:
+top-final: $(TOP_ALLOC_GRT)
 	$(TOP_FLOW) finish
 
 # The top's own views, one session for each corner.
@@ -87,9 +94,22 @@ top-report:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl \
 	  REPORT_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb RUN_LOG_NAME_STEM=report_$(TOP_STAGE)
 
-# The global routing stage's result routed globally again with the
-# allocator's corner reserves (flow/mastic_cbuf/alloc_reroute.tcl), outside
-# the default flow: make top-grt top-alloc-reroute top-route gave top-r32.
+# GLOBAL ROUTES WITH THE ALLOCATOR'S RESERVES
+# The global routing stage's result is routed globally again with the
+# allocator's corner reserves (flow/mastic_cbuf/alloc_reroute.tcl) before
+# detailed routing, as in top-r32 (runs/layout-2.rst), since detailed routing
+# of the stage's own routes stalled in that corner (top-r24). The stamp is
+# newer than the stage's database once the reroute has written it, so the
+# reroute runs again only after the stage has. TOP_ALLOC_REROUTE=0 routes the
+# stage's result as it is.
+
+.PHONY: top-alloc-grt
+top-alloc-grt:
+	$(TOP_FLOW) grt
+	if [ ! -e $(TOP_ALLOC_STAMP) ] || [ $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_ALLOC_STAMP) ]; then \
+	  $(MAKE) top-alloc-reroute && touch $(TOP_ALLOC_STAMP); \
+	fi
+
 top-alloc-reroute:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mastic_cbuf/alloc_reroute.tcl RUN_LOG_NAME_STEM=alloc_reroute
 

@@ -1,10 +1,10 @@
 # GLOBAL ROUTING AGAIN WITH THE ALLOCATOR'S RESERVES
-# `make top-alloc-reroute`, outside the default flow: the global routing
-# stage's result is routed globally once more with the allocator's corner
+# Run by make after the global routing stage (top-alloc-grt in flow/top.mk):
+# the stage's result is routed globally once more with the allocator's corner
 # reserves of global_route.tcl (TOP_ALLOC_RESERVE), and its guides and
 # database are written over the stage's. Nothing is repaired on the new
-# routes. This made top-r32 from top-r24 (runs/layout-2.rst, section The
-# allocator's corner).
+# routes; the routed ECO repairs them after detailed routing. This made
+# top-r32 from top-r24 (runs/layout-2.rst, section The allocator's corner).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 source $::env(PLATFORM_DIR)/fastroute.tcl

@@ -19,10 +19,9 @@ set_global_routing_layer_adjustment M4-M7 0.08
 # the router's violations were, so that its global routes spread out of it
 # before detailed routing (runs/layout-2.rst, section The allocator's corner).
 # On M7 two gcells under the supply straps wrapped to the largest capacity
-# even inside the inset below. The option is off by default: in the stage's
-# own global routing the incremental routing after the repair did not end
-# (top-r31), and `make top-alloc-reroute` routes the stage's result again
-# with the reserves instead (top-r32).
+# even inside the inset below. The stage itself runs without them, since the
+# incremental routing after its repair did not end with them (top-r31), and
+# alloc_reroute.tcl routes the stage's result again with them (top-r32).
 if {[info exists ::env(TOP_ALLOC_RESERVE)] && $::env(TOP_ALLOC_RESERVE)} {
   set block [ord::get_db_block]
   set corner {}
