@@ -7,7 +7,8 @@
 #                check: list the swapped cells on paths under ECO_SLACK ps on
 #                ECO_SIDE (max or min)
 #                slow: move every SL or L cell on hold paths under ECO_SLACK ps
-#                one step slower (flops and clock cells excepted)
+#                one step slower (clock cells excepted, and flops unless
+#                ECO_FLOPS=1)
 #                slew: move the L or R drivers of the pins listed in ECO_PINS
 #                (a sign-off max_slew.rpt) to SL
 #                write: write the applied list as a flow hook to ECO_OUT
@@ -144,7 +145,8 @@ switch $step {
         set inst [$pin instance]
         set name [sta::get_full_name $inst]
         set master [[$inst liberty_cell] name]
-        if {[regexp {^(clkbuf|delaybuf|clkload)|clock_} $name] || [regexp {^(ICG|SDF|DFF|DHL|DLL)} $master]
+        if {[regexp {^(clkbuf|delaybuf|clkload)|clock_} $name] || [regexp {^(ICG|DHL|DLL)} $master]
+            || ([regexp {^(SDF|DFF)} $master] && !([info exists ::env(ECO_FLOPS)] && $::env(ECO_FLOPS)))
             || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]
             || [dict exists $picked $name] || [lsearch -exact $applied $name] >= 0
             || [[sta::sta_to_db_inst $inst] isDoNotTouch]} {
