@@ -307,3 +307,181 @@ written by the slice's lines of ``make views``, pass ``make check-handoff-sdc
 HANDOFF_LEVELS=cbuf_slice`` in both modes (setup +1.06 ps and hold +11.35 ps
 at WC in func, the same with the constraints), and the check's bad input
 fails.
+
+The return to the bank (slice-r10)
+----------------------------------
+
+Two more faults of the spill rules were repaired in the slice's RTL
+(81ad55e). A spilling channel whose local quota had room again held its
+port until its pool and DRAM parts drained, which never happens while the
+output is stalled. With the output low, slice 3 took 23 of the 52 flits of a
+channel whose capacity was 52, and the port then stayed stopped. A channel
+in POOL mode back within its local quota stayed there under a steady
+producer, so every flit cost a pool write and a pool read: 500 flits in and
+out per 1,000 cycles on one port, 250 with all four loaded.
+
+Ingress now holds the next flit of a channel in POOL or SPILL whose local
+quota has room, with a free local segment, only while egress can run. Egress
+registers a stall (``tvalid`` high with ``tready`` low, or ``crd_hold``) for
+ingress, and while the flit is held it releases a partly filled pool tail
+that has been read. The spill wait is the full-ring count alone. The bench's
+new phases (661990e) fail on the old RTL and pass on the new one: all 52
+flits taken with the output stalled, and 10,000 flits in and out in 10,000
+cycles on every port after a burst into the pool, at full rate 107 to 136
+cycles after the output's release against the interface specification's
+bound of 284.
+
+``make slice-abstract`` at 81ad55e's RTL, 8 threads, from synthesis (27,280
+cells, 6,281.8 um2; slice-r9 had 6,299.5 um2). Detailed routing reached 0
+violations in its eighth iteration (17,987, 3,679, 2,820, 167, 10, 9, 9, 0)
+in 33 minutes, with 398,595 um of wire and 16.7 GB at the peak. The first
+sign-off (``signoff run signoff/cbuf_slice.toml -j 6``) failed on slack
+alone::
+
+  FAIL  slack        33 of 36 items passed
+        fail setup/func/SS: -0.0106 ns (at least 0),
+          u_ingress.u_input.out_data[258]$_DFFE_PP_/QN to _44648_/ENA;
+          14 of 15042 endpoints miss, by 0.0717 ns in all
+        fail hold/func/FF: -0.000446 ns (at least 0),
+          u_ingress.u_input.out_data[18]$_DFFE_PP_/QN to u_ingress.bank_wdata[18]$_DFFE_PP_/D
+
+The setup paths run from the input register's channel bits through the
+head channel's view of the table to the clock gates' enables, which the new
+hold decision lengthened. The hold path has one R inverter between the two
+flops, which the swap script could not make slower. scripts/eco/vt_swaps.tcl
+moved 34 cells on setup paths under 10 ps at SS to SL and, with its new
+option ``ECO_FLOPS=1``, the launching and capturing flops of the four data
+bits under 1 ps at FF from L to R. It wrote the list as
+flow/cbuf_slice/eco_swaps.tcl (d31ca53), and the slice was rerun from fill.
+slice-r9's 18 swaps name cells of its own netlist, so they moved to
+eco/layout2 (0000bf2). The second sign-off, with ``--record``::
+
+  SIGNOFF OPEN cbuf_slice (not signed off): 23 passed; open: bench, coverage,
+  mutants, gatesim
+  PASS  slack        36 of 36: setup/func/SS +0.0212 ns (ovf_ready to a gate),
+                     output_setup/func/SS +0.004156 ns (ft_col_i[175] to ft_col_o[175]),
+                     hold +0.001485 ns
+  PASS  electrical   13 of 13: slew/func/SS worst 0.2795 ns
+  PASS  ir           VDD 0.289 %, VSS 0.257 % (at most 0.6)
+
+The open checks are those of slice-r9, all from the pool read bound
+(``POOL_LAT_MAX`` 10 to 16 in the pool run, 13 in regs and reset_core).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-r9-eco
+     - slice-r10-eco
+   * - setup, SS (registers / feedthroughs)
+     - +4.5 / +1.1 ps
+     - +21.2 / +4.2 ps
+   * - hold, FF
+     - +0.4 ps
+     - +1.5 ps
+   * - cell area
+     - 5,289.7 um2
+     - 5,322.5 um2
+   * - worst slew, SS
+     - 291 ps
+     - 280 ps
+   * - static IR drop (VDD, VSS)
+     - 0.28%, 0.27%
+     - 0.29%, 0.26%
+
+.. image:: slice-r10.png
+
+The routed ECO on top-r32 (top-r33)
+-----------------------------------
+
+top-r32's routed database (5_2_route.odb) went through the routed ECO and
+fill with ``make top-final`` (6 threads), against slice-r9's views, since
+slice-r10 was laid out at the same time. slice-r10-eco's views replaced
+them for the GDS merge, the final report and the sign-off. The first two
+attempts stopped in the ECO's slew rounds:
+
+* The clock root net ``clk``, which the port drives, was over the limit at
+  321.8 ps, and the script required a driving pin. Nets driven by a port
+  are now reported and left as they are.
+* The first pass's third slew round buffers the far loads of each net over
+  the limit. On top-r32 the list held driver pins too, for cells with no
+  larger size (the link table's SDFHx1 flops on the corner's detoured
+  nets), and the buffer took them with the loads: 119 of its 136 buffers
+  shared their output net with the old driver, whose own net was left
+  without one. The second pass stopped at the first of them
+  (``eco_slew_81_net has no single driver``) after 42 minutes. A driver's
+  pin now stays on its net (e3bc3c5), and the ECO ran again from the start.
+
+The third run took 2 h 0 min for the ECO, with 28.2 GB at the peak:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - timing before (the ECO's own sessions)
+     - repairs
+     - detailed routing
+   * - first pass
+     - setup -113.9 ps, hold -61.0 ps
+     - slew: 762 pins over, sizing in two rounds, 211 buffers for far loads
+       (151 pins left); setup by sizing and pin swaps to +8.3 ps (34 cells);
+       2 hold buffers
+     - 1,031 nets, 7,603 violations to 0 in nine iterations, 41 min
+   * - second pass
+     - setup -26.7 ps, hold -0.2 ps on the first pass's routes
+     - slew: 37 pins over, 14 buffers (7 left); setup +10.0 ps (11 cells
+       sized); 119 hold buffers; setup +10.0 ps and hold +4.0 ps estimated
+     - 279 nets, 4,446 to 0 in nine iterations, 33 min
+   * - mending step
+     - 
+     - 18 hold buffers at registers fed by slice outputs, 11 leaf clock
+       buffers moved toward far sinks (157 to 163 ps of clock slew at SS),
+       26 cells sized for setup, 3 slice input drivers to SL
+     - 95 nets, 1,753 to 0 in five iterations, 23 min
+
+The sign-off with slice-r10-eco's views (``signoff run
+signoff/mastic_cbuf.toml -j 6 --record``, 6 threads)::
+
+  FAIL  slack        31 of 36 items passed
+        fail setup/func/SS: -0.008795 ns, crd_ready to u_credit.g_lane[1].head[3]$_SDFFE_PN0P_/D;
+          3 of 27756 endpoints miss, by 0.01789 ns in all
+        fail hold/func/FF: -0.007846 ns, u_slice_ne/cfg_rdata[7] to u_regs.edge_rdata[39]$_DFFE_PP_/D;
+          2 of 27756 endpoints miss, by 0.009723 ns in all
+        fail hold/func/TT: -0.000584 ns (the same path), and the same in mode shift
+  FAIL  electrical   11 of 13: slew/func/SS and slew/shift/SS 4 pins over, worst
+                     u_slice_ne/cfg_ring_log2[2] 0.334 ns, clkbuf_0_clk/A 0.3213 ns
+  FAIL  clocks       14 of 16: slew/func/TT and slew/shift/TT 77.387 ps (at most 60),
+                     u_pool_alloc.link[18][4]$_DFFE_PP_/CLK; 4 of 12207 pins over
+  FAIL  ir           drop/VDD 1.5529 % (at most 1.4), 10.9 mV at u_spill.u_ring_ram.u_macro
+  FAIL  macros       lef/cbuf_slice: 12 differences from the LEF that the layout was made with
+  OPEN  drc          rule/M4.W.3: 448 markers (the command's limitation, as before)
+  SIGNOFF FAIL mastic_cbuf (not signed off): 18 passed; failed: macros, ir, slack,
+  clocks, electrical; open: bench, coverage, mutants, gatesim, drc, levels
+
+The hold path leaves the NE slice at 217.6 ps after its clock pin at FF and
+already has a hold buffer from the mending step, which timed the slice with
+slice-r9's views. The clock slew misses are leaf nets in the allocator's
+corner, which the reserves detoured. The slice abstracts differ only in the
+lower edge of their implant-layer obstructions (y 0.049 um in slice-r9's,
+0.031 um in slice-r10's). Every pin and every routing obstruction is the
+same, so the top's routes to the slices hold, but the check compares the
+whole LEF. The static drop counts the 3 mW that the requirements give the
+ring-pointer macro for the first time on a routed top.
+
+Own checks on top-r33 with slice-r10-eco: ``make check-vt`` (SLVT 6.1% of
+the slice's cells, 6.8% of the top's), ``check-scan-shift`` (20 chains at the
+top, 40,615 flops, and the slice's four chains, 7,102 flops; both bad
+inputs fail), ``check-latency`` (pool read 4 to 7 cycles at each slice's
+pins, credit 3 cycles; the extra stage fails) and ``check-nested-drc`` (0
+markers) pass. ``check-outline`` fails on the slice's routed utilization,
+54.01% against 54%, ``check-bus-plan`` on the feedthroughs (134 of 464 with
+95% of their length on M6), and ``check-flat-timing`` on setup -51.1 ps at
+SS (``mem_bvalid`` to ``u_spill.responded[2]``) and hold -22.5 ps at SS and
+-24.6 ps at FF (the sign-off's hold path). ``check-idle-power`` fails as before: idle cells at 37.85% of full load
+(21.43 mW against 56.61 mW), against 15%.
+
+.. image:: top-r33.png
+
+Not tried: threshold swaps chosen from this sign-off's timing, a root buffer
+for the clock net, a repair of the grid at the ring-pointer macro, and the
+top laid out from its floorplan with slice-r10's abstract.

@@ -80,3 +80,7 @@ top-r29,2026-12-26,8a22c3f with the corner's cells spread 1.3 times from its cen
 top-r30,2026-12-26,a64c24e with TOP_ALLOC_DENSITY=70 GPL_ROUTABILITY_DRIVEN=0 (runs/layout-2.rst),mastic_cbuf,global routing (stopped during hold repair),-26.0 (GRT repair; the stage's constraints),not read,-104.4 (GRT hold repair),not read,not run,not read,not read,not written
 top-r31,2026-12-26,fc8ded2 (top-r28 with the corner's reserves at global routing; runs/layout-2.rst),mastic_cbuf,global routing (stopped: the incremental routing after the repair did not end),not read,not read,not read,42 (first global routing),not run,not read,not read,not written
 top-r32,2026-12-26,2f6d382 (top-r24's global routing result routed again with the corner's reserves: make top-alloc-reroute; not repaired; fill without the routed ECO; runs/layout-2.rst),mastic_cbuf,GDS (not signed off),-120.1 (routed; OpenSTA on the final extraction; the project's constraints; -104.8 at GRT),-1425.4 (routed; same),-61.0 (routed; same; -47.6 at GRT),11,0 (router; 8th iteration),not read,not read,not written
+slice-r10,2026-12-26,81ad55e (the return to the bank; 8 threads; runs/layout-2.rst),cbuf_slice,GDS and views; sign-off FAIL on slack (-10.6 ps; 14 endpoints; hold -0.4 ps at FF),-10.6 (sign-off SS),-71.7 (sign-off SS),-0.4 (sign-off FF),0,0,34100,5322.5,54.0
+slice-r10-eco,2026-12-26,d31ca53 (42 threshold swaps on slice-r10; fill to views on 8 threads; runs/layout-2.rst),cbuf_slice,GDS and views; sign-off OPEN (bench; coverage; mutants; gatesim: the pool read bound),+4.2 (sign-off SS),0.0 (sign-off SS),+1.5 (sign-off FF),0,0,34100,5322.5,54.0
+top-r33 (first attempts),2026-12-26,aef3fad on top-r32's routed database (make top-final; 6 threads; runs/layout-2.rst),mastic_cbuf,routed ECO (stopped: a port-driven clock net in the first pass's slew rounds; then eco_slew_81_net with two drivers in the second pass),-113.9 (the ECO's session before repairs),not read,-61.0 (the ECO's session),11 (top-r32),not read,not read,not read,not read
+top-r33,2026-12-26,e3bc3c5 on top-r32's routed database (make top-final: routed ECO in two passes and the mending step against slice-r9's views; 6 threads; sign-off with slice-r10-eco's views; runs/layout-2.rst),mastic_cbuf,GDS; sign-off FAIL (slack; electrical; clocks; ir; macros),-8.8 (sign-off SS),-17.9 (sign-off SS),-7.8 (sign-off FF),11 (top-r32),0,59012,9212.1,not read

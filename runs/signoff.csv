@@ -7,36 +7,36 @@ cbuf_slice,bench_idle_start_ns,6956
 cbuf_slice,bench_pool_read_cycles,9
 cbuf_slice,bench_steady_end_ns,6936
 cbuf_slice,bench_steady_start_ns,2232
-cbuf_slice,cell_area_um2,5289.7
+cbuf_slice,cell_area_um2,5322.46
 cbuf_slice,core_area_um2,14145.5
 cbuf_slice,die_area_um2,14308
 cbuf_slice,excepted_endpoints,928
 cbuf_slice,exceptions,6
-cbuf_slice,hold_slack_ns,0.000399
+cbuf_slice,hold_slack_ns,0.001485
 cbuf_slice,max_delays_ns,0.2
 cbuf_slice,period_ns,1.176
-cbuf_slice,power_mw,78.5226
-cbuf_slice,setup_slack_ns,0.001058
-cbuf_slice,synth_cells,27486
-cbuf_slice,timed_endpoints,32244
-cbuf_slice,wire_length_um,397238
+cbuf_slice,power_mw,78.6319
+cbuf_slice,setup_slack_ns,0.004156
+cbuf_slice,synth_cells,27280
+cbuf_slice,timed_endpoints,32248
+cbuf_slice,wire_length_um,398596
 mastic_cbuf,bench_credit_cycles,3
 mastic_cbuf,bench_cycles,9058
 mastic_cbuf,bench_flits_per_kcycle,1000
 mastic_cbuf,bench_idle_end_ns,9308
 mastic_cbuf,bench_idle_start_ns,6956
-mastic_cbuf,bench_pool_read_cycles,7
+mastic_cbuf,bench_pool_read_cycles,9
 mastic_cbuf,bench_steady_end_ns,6936
 mastic_cbuf,bench_steady_start_ns,2232
-mastic_cbuf,cell_area_um2,9286.75
+mastic_cbuf,cell_area_um2,9212.13
 mastic_cbuf,core_area_um2,86253.9
 mastic_cbuf,die_area_um2,86528
 mastic_cbuf,excepted_endpoints,0
 mastic_cbuf,exceptions,2
-mastic_cbuf,hold_slack_ns,0.001695
+mastic_cbuf,hold_slack_ns,-0.007846
 mastic_cbuf,period_ns,1.176
-mastic_cbuf,power_mw,358.853
-mastic_cbuf,setup_slack_ns,-0.005465
-mastic_cbuf,synth_cells,46494
-mastic_cbuf,timed_endpoints,58426
-mastic_cbuf,wire_length_um,885014
+mastic_cbuf,power_mw,361.783
+mastic_cbuf,setup_slack_ns,-0.008795
+mastic_cbuf,synth_cells,46261
+mastic_cbuf,timed_endpoints,58440
+mastic_cbuf,wire_length_um,813725

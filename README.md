@@ -12,41 +12,43 @@ clock sets quotas, tenants and the DRAM rings. The target is ASAP7 at 850 MHz
 in the SS corner, with the slice hardened once (`cbuf_slice`) and placed four
 times in the top level (`mastic_cbuf`).
 
-![Routed slice-r9 (layout 2)](runs/slice-r9.png)
+![Routed slice-r10 (layout 2)](runs/slice-r10.png)
 
 **Status: neither level is signed off on the current RTL.** After the
-freeze (902ac61, runs/rtl-freeze.rst) the RTL was changed to repair three
+freeze (902ac61, runs/rtl-freeze.rst) the RTL was changed to repair five
 faults: a spilled flit that waited for ring room in the slice's shared
 overflow path and stopped the slice, a channel that never left SPILL under a
-steady producer, and an AXI4-Lite reset during a per-channel access that gave
-the next transaction the old answer. `POOL_LAT_MAX` now counts from the
-slice's request, and the pool read bound counted that way is not met: 16
-cycles in the bench's pool run against 9. The runs pool, regs and reset_core
+steady producer, an AXI4-Lite reset during a per-channel access that gave
+the next transaction the old answer, a spilling channel with local room that
+held its port while the output was stalled, and a channel that never left
+POOL under a steady producer. `POOL_LAT_MAX` now counts from the slice's
+request, and the pool read bound counted that way is not met: 16 cycles in
+the bench's pool run against 9. The runs pool, regs and reset_core
 therefore fail on RTL and on netlists, and coverage and mutants, which need
 every run to pass, are not measured. Each of these items has its row in
 signoff/pending.
 
 Both levels are laid out again on this RTL (layout 2, runs/layout-2.rst).
-The slice, slice-r9, is SIGNOFF OPEN with 23 checks passing; its only open
-checks are bench, coverage, mutants and gatesim, from the pool read bound.
-The top is not signed off. top-r24 met timing at global routing (setup
-+10.8 ps, hold +6.0 ps, no overflow), but its detailed routing stalled:
-11,320 violations after seven iterations, nearly all of them in the corner
-of the column east of the free list's register file, where global placement
-packed the allocator's link table and the slices' link multiplexers.
-Eight further runs (top-r25 to top-r32, runs/layout-2.rst) worked on that
-corner. In top-r32, top-r24's global routes were routed again with more of
-the corner's tracks held back, and detailed routing reached 0 violations in
-eight iterations, but the new routes were not repaired: filled without
-the routed ECO, it misses setup by 120.1 ps and hold by 61.0 ps, with 762
-pins over the slew limit (OpenSTA on the flow's extraction, not the
-sign-off). It has not been signed off.
+The slice, slice-r10-eco, is SIGNOFF OPEN with 23 checks passing; its only
+open checks are bench, coverage, mutants and gatesim, from the pool read
+bound. The top, top-r33, is top-r24's placement with its global routes
+routed again with more of the allocator's corner held back (top-r32), and
+the routed ECO's two passes and mending step on those routes. Its sign-off
+with slice-r10-eco's views fails: setup -8.8 ps and hold -7.8 ps at FF on
+a few paths at the slices' edges (the ECO timed the top with slice-r9's
+views), 4 pins over the slew limit, 4 clock pins over the clock slew limit
+at TT in the allocator's corner, a static drop of 1.55% on VDD against 1.4%
+with the ring-pointer macro's 3 mW, and a slice abstract whose implant
+obstructions differ from the one the top was laid out with. The drc check's
+M4.W.3 row stays a limitation of the sign-off command (448 markers
+again). Each miss has its row in signoff/pending with its figure and cause.
 
 The frozen design's last layouts are the slice slice-r8-eco (SIGNOFF PASS,
 runs/slice-r8-eco.rst) and the top top-r22 (SIGNOFF OPEN with 26 checks
 passing, runs/top-r22.rst). They rebuild with the flow at 6391f4d, whose
 threshold-swap lists name cells of those netlists. The lists are kept in
-eco/frozen, outside the build. Figures that rest on the typical-only SRAM
+eco/frozen, outside the build. slice-r9's swap list is kept in eco/layout2
+and runs in the flow at aef3fad. Figures that rest on the typical-only SRAM
 models are estimates.
 
 Outline at freeze: die 416 x 208 um, slice 146 x 98 um, routed slice
@@ -57,31 +59,31 @@ Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| stream throughput, lowest of eight directions | 1,000 flits per 1,000 cycles | 1,000 | bench `+test=workload`, slice-r9 sign-off at 5fbe8af |
+| stream throughput, lowest of eight directions | 1,000 flits per 1,000 cycles | 1,000 | bench `+test=workload`, slice-r10-eco sign-off at d31ca53 |
 | throughput after a spill | one flit in and one out a cycle once every channel is within its local quota, within the interface specification's bound | 4,000 in and 4,000 out in 4,000 cycles on every port, back in LOCAL within the bound | bench `+test=spill`, same |
-| pool read, request to egress pipeline | at most 9 cycles | **missed:** 16 in the pool and regs runs, 13 in reset_core, 9 in the workload | same (`POOL_LAT_MAX`, counted from the slice's request) |
+| pool read, request to egress pipeline | at most 9 cycles | **missed:** 16 in the pool run, 13 in regs and reset_core, 9 in the workload | same (`POOL_LAT_MAX`, counted from the slice's request) |
 | dequeue to credit message | at most 7 cycles | 3 | same |
 | testbench runs | all pass | 8 of 11 pass; pool, regs and reset_core fail on the pool read bound | same |
 | mutants caught | 85% of 30, 70% of 20 in control logic | not measured, since three runs fail; a diagnostic copy with the bound raised to 16 caught 29 of 30 and 19 of 20 | runs/layout-2.rst |
-| coverage | 90% of lines and branches | not measured, since three runs fail | slice-r9 sign-off |
-| core clock, slice | 850 MHz at SS | setup +1.1 ps (feedthroughs), +4.5 ps (registers); hold +0.4 ps | slice-r9 sign-off (runs/layout-2.rst) |
-| slice utilization, routed | 54% | 53.8% | slice-r9 (146 x 98 um) |
-| SLVT share | at most 32% per level | slice 7.3% | flow report of slice-r9 |
-| slice cells (plan) | about 21,000 | 33,676 placed | slice-r9 |
-| top cells (plan) | about 17,000 | 46,269 synthesized | `make top-synth` for top-r24 (4f99b11) |
+| coverage | 90% of lines and branches | not measured, since three runs fail | slice-r10-eco sign-off |
+| core clock, slice | 850 MHz at SS | setup +4.2 ps (feedthroughs), +21.2 ps (registers); hold +1.5 ps | slice-r10-eco sign-off (runs/layout-2.rst) |
+| slice utilization, routed | 54% | **missed:** 54.01% | slice-r10-eco (146 x 98 um), `make check-outline` |
+| SLVT share | at most 32% per level | slice 6.1%, top 6.8% | `make check-vt` on slice-r10-eco and top-r33 |
+| slice cells (plan) | about 21,000 | 34,100 placed | slice-r10-eco |
+| top cells (plan) | about 17,000 | 59,012 placed | top-r33 |
 | channels between slices | at most 10 um | 7.8 um | top floorplan |
-| slice static IR drop | 0.6% per rail | 0.28% (VDD), 0.27% (VSS) | slice-r9 sign-off |
-| slice slew | 320 ps | worst 291 ps | slice-r9 sign-off |
-| slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; bench, coverage, mutants and gatesim are open on the pool read bound | slice-r9, with `--record` |
-| top global routing | no overflow | 0 overflow; setup +10.8 ps, hold +6.0 ps with the project's constraints | top-r24 |
-| top detailed routing | no violation | 0 violations after eight iterations, with the corner's reserves and no repair on their routes (top-r32); top-r24 stalled at 11,320 | runs/layout-2.rst |
-| top sign-off | SIGNOFF PASS | not run on layout 2; the frozen design's top-r22 was SIGNOFF OPEN with 26 checks passing | runs/top-r22.rst |
-| top static IR drop | 1.4% per rail | not run on layout 2, whose sign-off counts the ring-pointer macro's 3 mW; top-r22 gave 1.35% (VDD) and 1.18% (VSS) without it | runs/top-r22.rst |
-| flat timing, both levels | setup and hold met | not run on layout 2; top-r22 gave setup -75.1 ps, hold -2.2 ps (SS) and -15.9 ps (FF) | `make check-flat-timing` on top-r22 and slice-r8-eco |
-| idle cell power | at most 15% of full load | not run on layout 2; top-r22 gave 38.0% | `make check-idle-power` on top-r22 and slice-r8-eco |
-| latency bounds on the routed netlist | 9 and 7 cycles | not run on layout 2 | `make check-latency` |
-| scan shift through every chain | all chains shift | not run on layout 2; slice-r9's four chains pass the floorplan check | `make check-floorplan` |
-| four-state reset run | no unknown control output | passes (40 outputs, 16 clock gates) | `make check-xprop` at d1331c0 |
+| slice static IR drop | 0.6% per rail | 0.29% (VDD), 0.26% (VSS) | slice-r10-eco sign-off |
+| slice slew | 320 ps | worst 280 ps | slice-r10-eco sign-off |
+| slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; bench, coverage, mutants and gatesim are open on the pool read bound | slice-r10-eco, with `--record` |
+| top global routing | no overflow | 11 gcells over capacity after the corner's reserves, not repaired on their routes (top-r32); top-r24's own routes had none | runs/layout-2.rst |
+| top detailed routing | no violation | 0 violations, and 0 after each pass of the routed ECO and its mending step | top-r33 (runs/layout-2.rst) |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; slack, electrical, clocks, ir and macros fail on the misses above, now rows of signoff/pending; bench, coverage, mutants, gatesim, drc and levels are open | top-r33 with slice-r10-eco, with `--record` |
+| top static IR drop | 1.4% per rail | **missed:** 1.55% (VDD), VSS within; with 3 mW for the ring-pointer macro | top-r33 sign-off |
+| flat timing, both levels | setup and hold met | **missed:** setup -51.1 ps (SS), hold -22.5 ps (SS) and -24.6 ps (FF) | `make check-flat-timing` on top-r33 and slice-r10-eco |
+| idle cell power | at most 15% of full load | **missed:** 37.9% (21.43 mW idle, 56.61 mW steady) | `make check-idle-power` on top-r33 and slice-r10-eco |
+| latency bounds on the routed netlist | 9 and 7 cycles | passes in the check's own traffic: pool read 4 to 7 cycles at each slice's pins, credit 3 cycles | `make check-latency` on top-r33 and slice-r10-eco |
+| scan shift through every chain | all chains shift | passes: 20 chains at the top with the slices' netlists (40,615 flops), four per slice (7,102 flops) | `make check-scan-shift` on top-r33 and slice-r10-eco |
+| four-state reset run | no unknown control output | passes (40 outputs, 16 clock gates) | `make check-xprop` at d31ca53 |
 
 Using it
 --------
@@ -105,12 +107,12 @@ Other targets:
 | target | what |
 |---|---|
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-abstract` | slice flow stages, with the ECO's threshold swaps before fill (flow/cbuf_slice/eco_swaps.tcl, generated by scripts/eco/vt_swaps.tcl from the sign-off's timing), and its views (8 threads) |
-| `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-abstract` | top flow stages, with the routed ECO in two passes, its threshold swaps and the mending step before fill (flow/mastic_cbuf/eco_route.tcl, eco_mend.tcl), and its views (6 threads); `TOP_ECO_MEND=0` leaves out the mending step, and `TOP_ROUTED_ECO=0` runs the threshold swaps of flow/mastic_cbuf/eco_swaps.tcl alone (none for layout 2) |
-| `make top-alloc-reroute` | after `make top-grt`, the global routes again with more of the allocator's corner held back (flow/mastic_cbuf/alloc_reroute.tcl), outside the default flow and without repair; `make top-grt top-alloc-reroute top-route` gave top-r32 |
+| `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-abstract` | top flow stages, with the global routes routed again with more of the allocator's corner held back before detailed routing (flow/mastic_cbuf/alloc_reroute.tcl; `TOP_ALLOC_REROUTE=0` leaves it out), the routed ECO in two passes, its threshold swaps and the mending step before fill (flow/mastic_cbuf/eco_route.tcl, eco_mend.tcl), and its views (6 threads); `TOP_ECO_MEND=0` leaves out the mending step, and `TOP_ROUTED_ECO=0` runs the threshold swaps of flow/mastic_cbuf/eco_swaps.tcl alone (none for layout 2) |
+| `make top-alloc-reroute` | the global routing stage's result routed again with the corner's reserves, which `make top-route` runs once after each run of that stage |
 | `make signoff` | both levels from their sources to GDS, `signoff run` at each level, then the own checks |
 | `make views` | hand-off views of both levels in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and an SDC for each mode (`LEVEL.sdc`, `LEVEL_shift.sdc`) that a plain STA session reads on its own (doc/budgets.rst, section Hand-off SDC) |
 | `make top-power-sources` | the top's feed points for the `[power]` table of its sign-off configuration |
-| `make model` | Murphi models of the channel protocol and the slice pipeline (about 8 minutes) |
+| `make model` | Murphi models of the channel protocol and the slice pipeline (about 9 minutes) |
 | `make model-test` | reference model cases |
 | `make check-xprop` | four-state reset simulation in Icarus |
 | `make check-scan-shift`, `check-latency` | scan shift through every chain, and both latency bounds, on the netlists |
@@ -148,34 +150,30 @@ Open points
   bound, so three runs fail and coverage and mutants are not measured. The
   mutants of a diagnostic copy with the bound raised to 16 are in
   runs/layout-2.rst.
-- **Top of layout 2.** The top is not signed off (runs/layout-2.rst,
-  section The allocator's corner). Global placement packs the allocator's link
-  table and the slices' link multiplexers into the corner of the column
-  east of the free list, and detailed routing stalls there (top-r24). The
-  flow's global routing holds back 12% of M2-M3 and 8% of M4-M7 and sees no
-  overflow there; with 40% and 30% it overflows in that corner. Spreading
-  the corner at placement cost timing (top-r25, top-r29, top-r30: -68 to
-  -273 ps at the start of the repair at global routing) or did not spread
-  it (top-r28, padding for detailed placement). Holding back 40% of M2-M3
-  and 30% of M4-M5 in the corner alone, top-r24's placement routed again
-  globally (top-r32), reached 0 violations in eight iterations of detailed
-  routing but, unrepaired, missed setup by 104.8 ps and hold by 47.6 ps
-  at global routing, on nets that the reserves detoured, and by 120.1 ps
-  and 61.0 ps once routed and filled without the routed ECO. In the flow's own global routing stage the same reserves made
-  the incremental routing after the repair run for over 24 minutes without
-  ending (top-r31, stopped). The reserves, the padding and the blockage
-  are options of the flow, off by default (`TOP_ALLOC_RESERVE`,
-  `TOP_ALLOC_PAD`, `TOP_ALLOC_DENSITY`), so the default flow still builds
-  top-r24. The next run is top-r32's steps with
-  the routed ECO after detailed routing (`make top-grt top-alloc-reroute
-  top-final`), or the reserves in the global routing stage itself once its
-  incremental routing ends. The routed ECO, the sign-off, the own checks
-  and the hand-off views have not run on layout 2's top. Its
-  global routing met timing with the credit aggregator's change, where the
-  frozen design rebuilt on this machine missed by 62.9 ps on the paths from
-  `crd_ready` to clock gates (top-r23). The sign-off's static IR drop now
-  counts 3 mW for the ring-pointer macro, which top-r22's 1.35% (VDD)
-  left out.
+- **Top of layout 2.** top-r33 is not signed off (runs/layout-2.rst,
+  sections The allocator's corner and The routed ECO on top-r32). Global
+  placement packs the allocator's link table and the slices' link
+  multiplexers into the corner of the column east of the free list, and
+  detailed routing of the flow's own global routes stalls there (top-r24).
+  The flow now routes the global routing stage's result again with 40% of
+  M2-M3 and 30% of M4-M5 held back in that corner alone, and detailed
+  routing completes. The detours cost 104.8 ps of setup and 47.6 ps of hold
+  at global routing, and the routed ECO's two passes and mending step
+  repaired them on the routed database: setup -8.8 ps, hold -7.8 ps at FF,
+  4 pins over the slew limit and 4 clock pins in the corner over the clock
+  slew limit at TT remain at sign-off. The ECO timed the top with slice-r9's
+  views, since slice-r10 was laid out while it ran. Threshold swaps from
+  this sign-off's timing, a root buffer for the clock net, and the top laid
+  out from its floorplan with slice-r10's abstract (which would also clear
+  the abstract's implant obstructions from the macros check) have not been
+  tried. Spreading the corner at placement instead cost 68 to 273 ps at
+  global routing (top-r25, top-r29, top-r30), and the reserves in the global
+  routing stage itself made its incremental routing run without end
+  (top-r31). Those are options of the flow, off by default
+  (`TOP_ALLOC_RESERVE`, `TOP_ALLOC_PAD`, `TOP_ALLOC_DENSITY`).
+- **Top IR drop.** With the 3 mW that the requirements give the
+  ring-pointer macro, the top's static drop on VDD is 1.55% against 1.4%,
+  at that macro (top-r33). The grid has not been changed.
 - **Hand-off SDC.** `make views` writes each level's SDC with OpenSTA's
   `write_sdc` from one session with all three corners loaded, so the
   reference register of a port delay is chosen once. The sign-off picks it
@@ -188,11 +186,14 @@ Open points
   slice's lines of `make views`, since the top's are not built. On the top
   the generator has run only on its synthesized netlist, without a clock
   tree.
-- **Spill rules.** The throughput bound after a spill (interface
-  specification, section Fabric ports) assumes that no other slice spills
-  meanwhile. A channel within its local quota that is in POOL mode stays in
-  POOL under a steady producer, as before. A spilling channel whose local
-  quota has room now holds its port until its DRAM part has drained.
+- **Spill rules.** The throughput bounds after a spill and after a burst
+  into the pool (interface specification, section Fabric ports) assume that
+  no other slice spills meanwhile. A channel returns to the bank only while
+  its output and credits let egress run, so a consumer that stalls at times
+  can keep it in POOL or SPILL; the bench measures the bound after a burst
+  into the pool only with the output ready and one burst size. The pipeline
+  model keeps the old spill rule and has no return to the bank
+  (doc/models.rst).
 - **AXI4-Lite reset.** While a request abandoned by `rst_axil_n` is still in
   the register block, the lite side can take a new address into the
   request fields. The register block samples those fields only when it
@@ -211,13 +212,13 @@ Open points
   GDS as it is, which is its bad input. M4.S.3 to M4.S.5 are left out of it,
   since the routed top breaks them in thousands of places with or without
   the bars and the sign-off counts them as rules that stock blocks break too.
-- **Idle power, flat timing and the bus plan** failed on the frozen design
-  (top-r22 with slice-r8-eco: 38.0% of full load against 15%, flat setup
-  -75.1 ps and hold -15.9 ps at FF, 322 of 464 feedthroughs under 95% on
-  M6) and have not been run on layout 2. doc/idle_power.rst plans the idle
-  power fix; its prototype (eco/idle_power.patch, `make eco-idle-copy`)
-  still applies to the current checkout but has not been taken through
-  layout.
+- **Idle power, flat timing and the bus plan** fail on layout 2 as on the
+  frozen design (top-r33 with slice-r10-eco: 37.9% of full load against
+  15%, flat setup -51.1 ps and hold -24.6 ps at FF, 330 of 464
+  feedthroughs under 95% on M6; top-r22 gave 38.0%, -75.1 ps, -15.9 ps and
+  322). doc/idle_power.rst plans the idle power fix; its prototype
+  (eco/idle_power.patch, `make eco-idle-copy`) still applies to the
+  current checkout but has not been taken through layout.
 - The bench does not reach the read queue's link step (the `link_step`
   branch of cbuf_read_queue.sv). We argue that no traffic can reach it:
   after a channel's first read through a hop, egress issues at most four
@@ -231,7 +232,8 @@ Open points
   its port (constant_outputs.tcl).
 - The clock port drives its 30 fF net through the SDC's BUFx2 driving cell.
   The sign-off credits none of that pin's early and late spread as common
-  path (51 ps on top-r10's worst setup path). A root buffer at the port
-  ahead of the clock tree has not been tried.
-- The cell counts exceed the plan's estimates: 33,676 placed per slice at
+  path (51 ps on top-r10's worst setup path). On top-r33 the net reaches
+  the root buffer at 321.3 ps against the 320 ps slew limit. A root buffer
+  at the port ahead of the clock tree has not been tried.
+- The cell counts exceed the plan's estimates: 34,100 placed per slice at
   the lowest allowed channel count, and about 46,000 synthesized at the top.
