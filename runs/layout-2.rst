@@ -473,7 +473,9 @@ the slice's cells, 6.8% of the top's), ``check-scan-shift`` (20 chains at the
 top, 40,615 flops, and the slice's four chains, 7,102 flops; both bad
 inputs fail), ``check-latency`` (pool read 4 to 7 cycles at each slice's
 pins, credit 3 cycles; the extra stage fails) and ``check-nested-drc`` (0
-markers) pass. ``check-outline`` fails on the slice's routed utilization,
+markers) pass, and so does ``check-handoff-sdc`` at both levels in both modes
+on the views of ``make views`` (every figure equal to within 0.01 ps; its bad
+input, the slice's SDC with ideal clocks, fails). ``check-outline`` fails on the slice's routed utilization,
 54.01% against 54%, ``check-bus-plan`` on the feedthroughs (134 of 464 with
 95% of their length on M6), and ``check-flat-timing`` on setup -51.1 ps at
 SS (``mem_bvalid`` to ``u_spill.responded[2]``) and hold -22.5 ps at SS and

@@ -179,13 +179,11 @@ Open points
   reference register of a port delay is chosen once. The sign-off picks it
   for each corner in a session of its own. On the rebuilt frozen slice the
   worst slack differed by at most 0.71 ps, but slack on port paths by up to
-  33.7 ps (input setup at BC, with 296 ps to spare). On slice-r9 `make
-  check-handoff-sdc HANDOFF_LEVELS=cbuf_slice` passes in both modes, every
-  figure within 0.01 ps, and its bad input fails (`make
-  check-handoff-sdc-selftest`). The slice's views for it were written by the
-  slice's lines of `make views`, since the top's are not built. On the top
-  the generator has run only on its synthesized netlist, without a clock
-  tree.
+  33.7 ps (input setup at BC, with 296 ps to spare). On top-r33 and
+  slice-r10-eco, `make check-handoff-sdc` passes at both levels in both
+  modes, every figure within 0.01 ps of the constraints read as the flow
+  reads them (the top's worst setup at WC in func is -8.35 ps either way),
+  and its bad input fails (`make check-handoff-sdc-selftest`).
 - **Spill rules.** The throughput bounds after a spill and after a burst
   into the pool (interface specification, section Fabric ports) assume that
   no other slice spills meanwhile. A channel returns to the bank only while
