@@ -34,9 +34,9 @@ open checks are bench, coverage, mutants and gatesim, from the pool read
 bound. The top, top-r33, is top-r24's placement with its global routes
 routed again with more of the allocator's corner held back (top-r32), and
 the routed ECO's two passes and mending step on those routes. Its sign-off
-with slice-r10-eco's views fails: setup -8.8 ps and hold -7.8 ps at FF on
-a few paths at the slices' edges (the ECO timed the top with slice-r9's
-views), 4 pins over the slew limit, 4 clock pins over the clock slew limit
+with slice-r10-eco's views fails: setup -8.8 ps from `crd_ready` to the
+credit aggregator, hold -7.8 ps at FF from an NE slice output (the ECO
+timed the top with slice-r9's views), 4 pins over the slew limit, 4 clock pins over the clock slew limit
 at TT in the allocator's corner, a static drop of 1.55% on VDD against 1.4%
 with the ring-pointer macro's 3 mW, and a slice abstract whose implant
 obstructions differ from the one the top was laid out with. The drc check's
