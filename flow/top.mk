@@ -29,10 +29,14 @@ endif
 # slice inputs over the slew limit go to SL (TOP_ECO_MEND_INPUT_VT), and a
 # slice output net that the router report names gets the slew buffer
 # (TOP_ECO_MEND_REROUTED).
+# TOP_ECO_FINAL=1, the default since top-r34 (runs/layout-2.rst), adds
+# threshold swaps after the mending step, chosen from the sign-off's timing
+# of its routes (eco_swaps_3.tcl).
 TOP_ROUTED_ECO ?= 1
 TOP_ECO_PASSES ?= 2
 TOP_ECO_FIRST_PASS ?= 1
 TOP_ECO_MEND ?= 1
+TOP_ECO_FINAL ?= 1
 # Options of the mending step that are off: routing blockages at macro
 # edges (TOP_ECO_MEND_BLOCKAGE, runs/top-r17.rst) and buffers for slice
 # inputs over the slew limit (TOP_ECO_MEND_INPUTS, runs/top-r21.rst).
@@ -40,10 +44,10 @@ TOP_ECO_MEND_BLOCKAGE ?= 0
 TOP_ECO_MEND_INPUTS ?= 0
 TOP_ECO_MEND_REROUTED ?= 1
 TOP_ECO_MEND_INPUT_VT ?= 1
-export TOP_ECO_PASSES TOP_ECO_FIRST_PASS TOP_ECO_MEND TOP_ECO_MEND_BLOCKAGE TOP_ECO_MEND_INPUTS TOP_ECO_MEND_REROUTED TOP_ECO_MEND_INPUT_VT
+export TOP_ECO_PASSES TOP_ECO_FIRST_PASS TOP_ECO_MEND TOP_ECO_FINAL TOP_ECO_MEND_BLOCKAGE TOP_ECO_MEND_INPUTS TOP_ECO_MEND_REROUTED TOP_ECO_MEND_INPUT_VT
 ifeq ($(TOP_ROUTED_ECO),1)
   TOP_ECO = $(CURDIR)/flow/mastic_cbuf/eco_route.tcl
-  TOP_ECO_INPUTS = $(addprefix $(CURDIR)/flow/mastic_cbuf/,eco_swaps.tcl eco.tcl extract.tcl eco_pass2.tcl eco_swaps_2.tcl eco_mend.tcl eco_mend_timing.tcl hold_constraints.tcl)
+  TOP_ECO_INPUTS = $(addprefix $(CURDIR)/flow/mastic_cbuf/,eco_swaps.tcl eco.tcl extract.tcl eco_pass2.tcl eco_swaps_2.tcl eco_mend.tcl eco_mend_timing.tcl hold_constraints.tcl eco_swaps_3.tcl)
 else
   TOP_ECO = $(CURDIR)/flow/mastic_cbuf/eco_swaps.tcl
   TOP_ECO_INPUTS = $(CURDIR)/flow/mastic_cbuf/eco.tcl

@@ -33,6 +33,13 @@ foreach lib $::so::libs {
   read_liberty $lib
 }
 read_db $::so::odb
+# The parasitics are read before the constraints as well, as sign-off reads
+# them, because the top's constraints pick the port delays' reference
+# register from the clock arrivals. Without them it picked a register 6.3 ps
+# later on top-r33 at SS.
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::so::spef] 1]
+read_spef $::so::spef
+sta::set_path_divider /
 foreach {name value} $::so::vars {
   set ::$name $value
   set ::env($name) $value
