@@ -526,3 +526,12 @@ Two more options are off by default, both tried in top-r21:
   router report names beside a macro gets the slew buffer too. Its new
   route in top-r18 and top-r19 (``in_data[129]``) left its loads at 425 to
   438 ps; with the buffer they passed in top-r21.
+
+``TOP_ECO_FINAL=1``, the default since top-r34, applies a last list of
+threshold swaps after the mending step (flow/mastic_cbuf/eco_swaps_3.tcl),
+chosen by scripts/eco/vt_swaps.tcl from the sign-off's timing of the
+mended routes, with a few clock cells above a hold path picked by hand in
+the same sessions. They keep every wire. With ``TOP_ECO_FIRST_PASS=4`` a
+mended database starts there. Routed edits after the mending step (copies
+of leaf clock buffers, larger drivers, a moved clock root) did not route
+clean on top-r33 (runs/layout-2.rst), so the step has none.

@@ -462,10 +462,9 @@ The hold path leaves the NE slice at 217.6 ps after its clock pin at FF and
 already has a hold buffer from the mending step, which timed the slice with
 slice-r9's views. The clock slew misses are leaf nets in the allocator's
 corner, which the reserves detoured. The slice abstracts differ only in the
-lower edge of their implant-layer obstructions (y 0.049 um in slice-r9's,
-0.031 um in slice-r10's). Every pin and every routing obstruction is the
-same, so the top's routes to the slices hold, but the check compares the
-whole LEF. The static drop counts the 3 mW that the requirements give the
+lower edge of their obstructions, on the implant layers and on M1 to M6
+alike (y 0.049 um in slice-r9's, 0.031 um in slice-r10's). Every pin is the
+same. The static drop counts the 3 mW that the requirements give the
 ring-pointer macro for the first time on a routed top.
 
 Own checks on top-r33 with slice-r10-eco: ``make check-vt`` (SLVT 6.1% of
@@ -487,3 +486,121 @@ SS (``mem_bvalid`` to ``u_spill.responded[2]``) and hold -22.5 ps at SS and
 Not tried: threshold swaps chosen from this sign-off's timing, a root buffer
 for the clock net, a repair of the grid at the ring-pointer macro, and the
 top laid out from its floorplan with slice-r10's abstract.
+
+Threshold swaps after the mending step (top-r34)
+------------------------------------------------
+
+The swaps were chosen in timing sessions set up from the sign-off's own
+(``scripts/eco/vt_swaps.tcl`` on top-r33's sign-off folders). That script
+read the parasitics only after the constraints, so the top's constraints
+picked the port delays' reference register without them: a register 6.3 ps
+later than the sign-off's, which made ``crd_ready``'s paths read -15.1 ps
+where the sign-off read -8.8. It now reads the parasitics before the
+constraints as well, as the sign-off does, and its sessions then read the
+sign-off's -8.8 ps setup at SS and -7.8 ps hold at FF.
+
+* Setup: every L or R cell on paths under 10 ps at SS goes to SL (73 cells,
+  among them 11 flops), and the driver of ``_58368_/B2``'s net as well.
+  Setup then reads +3.2 ps at SS.
+* Hold: the path from the NE slice's ``cfg_rdata[7]`` already has a hold
+  buffer. Its two capture registers (``u_regs.edge_rdata[39]`` and
+  ``[35]``) go to R, and the six clock cells above them (their leaf buffer,
+  the gate and the buffers between, up to the leaf ``clkbuf_leaf_75_clk``)
+  to SL, so that their clock comes earlier. Hold then reads +0.66 ps at FF,
+  at ``u_spill.buffer_data[881]``, whose launch clock shares those buffers.
+
+The 82 swaps are flow/mastic_cbuf/eco_swaps_3.tcl, which the routed ECO runs
+after its mending step (``TOP_ECO_FINAL=1``). They keep every wire. top-r34
+is top-r33's mended database (as 5_2_route.odb) through ``make top-final
+TOP_ECO_FIRST_PASS=4`` at 9800024, which runs these swaps alone, then
+fill, GDS and the final report (6 threads, 6 minutes).
+
+The sign-off with slice-r10-eco's views (``signoff run
+signoff/mastic_cbuf.toml -j 6 --record``, 6 threads)::
+
+  PASS  slack        36 of 36 items passed (setup +3.5 ps at SS, hold +0.7 ps at FF)
+  OPEN  electrical   11 of 13: slew/func/SS and slew/shift/SS 3 pins over, worst
+                     u_slice_ne/cfg_ring_log2[2] 0.334 ns, clkbuf_0_clk/A 0.3213 ns
+  OPEN  clocks       14 of 16: slew/func/TT and slew/shift/TT 77.387 ps (at most 60),
+                     u_pool_alloc.link[18][4]$_DFFE_PP_/CLK; 4 of 12207 pins over
+  OPEN  ir           drop/VDD 1.5529 % (at most 1.4), 10.9 mV at u_spill.u_ring_ram.u_macro
+  OPEN  macros       lef/cbuf_slice: 12 differences from the LEF that the layout was made with
+  OPEN  drc          rule/M4.W.3: 448 markers (the command's limitation, as before)
+  OPEN  levels       cbuf_slice: its own run says OPEN (listed at the block's level)
+  SIGNOFF OPEN mastic_cbuf (not signed off): 19 passed; open: bench, coverage, mutants,
+  gatesim, macros, ir, drc, clocks, electrical, levels
+
+A first run of it failed the ``levels`` check, because this build tree
+held no sign-off run of the slice. Without it the power and drop checks had
+also counted each slice with its Liberty power alone (47.3 mW for the whole
+top against 361.8 mW, and a drop of 1.48%). The slice's own run of the same
+GDS (slice-r10-eco, SIGNOFF OPEN) was then linked into the tree and the
+whole sign-off ran again, which gave the figures above. Timing is the same
+in both runs.
+
+Own checks on top-r34 with slice-r10-eco: ``make check-vt`` (SLVT 7.0% of
+the top's cells), ``check-scan-shift`` (20 chains, 40,615 flops),
+``check-latency`` (pool read 4 to 7 cycles at each slice's pins, credit 3
+cycles) and ``check-nested-drc`` (0 markers) pass, and so does
+``check-handoff-sdc`` at both levels in both modes on the views of ``make
+views`` (the top's worst setup at WC in func +3.81 ps either way; its bad
+input fails).
+``check-flat-timing`` fails with setup -29.4 ps at SS (from
+``u_pool.g_read[1].u_queue.step_pending`` to the NW slice's pool read
+request) and hold -10.1 ps at SS and -15.0 ps at FF (from the NW slice's
+``ovf_data`` registers to the overflow queue's entries), against -51.1,
+-22.5 and -24.7 ps on top-r33. ``check-idle-power`` fails as before (37.86%,
+21.43 mW idle against 56.62 mW steady). The routes are top-r33's, so its
+picture (top-r33.png) and its bus plan figures stand.
+
+Two attempts before it also made routed edits, and neither routed clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - edits besides the swaps
+     - detailed routing
+   * - top-r34a
+     - slice-r10's abstract on the slice instances; two hold buffers at the
+       NE read data registers; a copy of two leaf clock buffers in the
+       allocator's corner beside their far sinks, and those leaf buffers
+       moved to the centre of the sinks they keep; BUFx3 to BUFx6f on the
+       drivers of ``cfg_ring_log2[2]``; the clock root buffer 10 um nearer
+       the clock pin; the signal nets of the changed cells' neighbours
+     - 38 nets; stopped once on DRT-1231 (``u_pool_alloc.link[59][6]``,
+       pin SE), then 407 violations from the fifth iteration to the 24th
+       (116 on ``clknet_0_clk`` between the root's old and new place, the
+       rest at the corner's new clock nets and the larger drivers), 45 min
+   * - top-r34b
+     - the abstract and the two hold buffers only
+     - 4 nets; the same DRT-1231, then 4 violations from the fifth
+       iteration on: two shorts at the second hold buffer beside the NE
+       slice, a spacing marker between the NW slice's new obstruction and
+       a top M4 wire at its south-east corner, and one between VDD and an
+       ``clk_axil`` delay net at the die's south edge; 46 min
+
+Slice utilization (slice-r11, not kept)
+---------------------------------------
+
+slice-r10-eco's routed utilization is 54.01% against 54% (cells 5,393.0
+um2, macros 2,247.2 um2, core 14,145.5 um2), so its cells must lose 1.6
+um2. A trial took it below the limit by a routed ECO on slice-r10's routed
+database, in a work tree of its own (4 threads):
+
+* 198 buffers and inverters, each one size down at the same threshold, were
+  chosen in the sign-off's timing sessions (func at SS) from cells with more
+  than 150 ps of setup slack and off every path to or from a slice port.
+  Five more were dropped because they cost slack at FF on hold paths under
+  20 ps. Cells fell to 5,388.3 um2, 53.98%.
+* The sessions read the same worst slack on the new routes as before
+  (setup +4.3 ps at SS, hold +1.5 ps at FF).
+* Detailed routing stopped once on DRT-1231 (a flop's SE pin in the egress
+  buffer), ran again with that flop's nets cleared, and stayed at 472
+  violations from its fourth iteration to its 64th (257 recheck, 82 metal
+  spacing, 64 shorts and others, mostly on M2 and M3, 114 of them against
+  VDD or VSS). The global router rerouted none of the touched nets, so the
+  detailed router worked on their old guides. 63 minutes, 15.4 GB.
+
+The result is not kept and its scripts are not in the tree. The slice stays
+at 54.01%, and ``check-outline`` fails on it.

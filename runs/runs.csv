@@ -84,3 +84,7 @@ slice-r10,2026-12-26,81ad55e (the return to the bank; 8 threads; runs/layout-2.r
 slice-r10-eco,2026-12-26,d31ca53 (42 threshold swaps on slice-r10; fill to views on 8 threads; runs/layout-2.rst),cbuf_slice,GDS and views; sign-off OPEN (bench; coverage; mutants; gatesim: the pool read bound),+4.2 (sign-off SS),0.0 (sign-off SS),+1.5 (sign-off FF),0,0,34100,5322.5,54.0
 top-r33 (first attempts),2026-12-26,aef3fad on top-r32's routed database (make top-final; 6 threads; runs/layout-2.rst),mastic_cbuf,routed ECO (stopped: a port-driven clock net in the first pass's slew rounds; then eco_slew_81_net with two drivers in the second pass),-113.9 (the ECO's session before repairs),not read,-61.0 (the ECO's session),11 (top-r32),not read,not read,not read,not read
 top-r33,2026-12-26,e3bc3c5 on top-r32's routed database (make top-final: routed ECO in two passes and the mending step against slice-r9's views; 6 threads; sign-off with slice-r10-eco's views; runs/layout-2.rst),mastic_cbuf,GDS; sign-off FAIL (slack; electrical; clocks; ir; macros),-8.8 (sign-off SS),-17.9 (sign-off SS),-7.8 (sign-off FF),11 (top-r32),0,59012,9212.1,not read
+top-r34a,2026-12-26,top-r33's mended database with swaps and routed edits (slice-r10's abstract; two hold buffers; leaf clock buffer copies in the allocator's corner; larger cfg_ring_log2[2] drivers; clock root moved; TOP_ECO_FIRST_PASS=4; 6 threads; runs/layout-2.rst),mastic_cbuf,detailed routing in the final step (407 violations left; not kept),not read,not read,not read,not run,407 (router),not read,not read,not read
+top-r34b,2026-12-26,as top-r34a with slice-r10's abstract and the two hold buffers only (runs/layout-2.rst),mastic_cbuf,detailed routing in the final step (4 violations left; the step stopped),not read,not read,not read,not run,4 (router),not read,not read,not read
+slice-r11 (attempt),2026-12-26,slice-r10's routed database with its 42 swaps and 198 buffers and inverters one size down (4 threads; runs/layout-2.rst),cbuf_slice,detailed routing in the ECO (472 violations left; not kept),+4.3 (sign-off sessions on the new routes),not read,+1.5 (same),not run,472 (router),34100,not read,53.98
+top-r34,2026-12-26,9800024 on top-r33's mended database (make top-final TOP_ECO_FIRST_PASS=4: 82 threshold swaps from top-r33's sign-off; 6 threads; sign-off with slice-r10-eco's views; runs/layout-2.rst),mastic_cbuf,GDS and views; sign-off OPEN (electrical; clocks; ir; macros; drc tool row; bench; coverage; mutants; gatesim; levels),+3.5 (sign-off SS),0.0 (sign-off SS),+0.7 (sign-off FF),11 (top-r32),0,59012,9212.1,not read

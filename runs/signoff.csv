@@ -33,10 +33,10 @@ mastic_cbuf,core_area_um2,86253.9
 mastic_cbuf,die_area_um2,86528
 mastic_cbuf,excepted_endpoints,0
 mastic_cbuf,exceptions,2
-mastic_cbuf,hold_slack_ns,-0.007846
+mastic_cbuf,hold_slack_ns,0.000658
 mastic_cbuf,period_ns,1.176
-mastic_cbuf,power_mw,361.783
-mastic_cbuf,setup_slack_ns,-0.008795
+mastic_cbuf,power_mw,361.79
+mastic_cbuf,setup_slack_ns,0.003476
 mastic_cbuf,synth_cells,46261
 mastic_cbuf,timed_endpoints,58440
 mastic_cbuf,wire_length_um,813725

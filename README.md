@@ -31,17 +31,19 @@ signoff/pending.
 Both levels are laid out again on this RTL (layout 2, runs/layout-2.rst).
 The slice, slice-r10-eco, is SIGNOFF OPEN with 23 checks passing; its only
 open checks are bench, coverage, mutants and gatesim, from the pool read
-bound. The top, top-r33, is top-r24's placement with its global routes
-routed again with more of the allocator's corner held back (top-r32), and
-the routed ECO's two passes and mending step on those routes. Its sign-off
-with slice-r10-eco's views fails: setup -8.8 ps from `crd_ready` to the
-credit aggregator, hold -7.8 ps at FF from an NE slice output (the ECO
-timed the top with slice-r9's views), 4 pins over the slew limit, 4 clock pins over the clock slew limit
-at TT in the allocator's corner, a static drop of 1.55% on VDD against 1.4%
-with the ring-pointer macro's 3 mW, and a slice abstract whose implant
-obstructions differ from the one the top was laid out with. The drc check's
-M4.W.3 row stays a limitation of the sign-off command (448 markers
-again). Each miss has its row in signoff/pending with its figure and cause.
+bound. The top, top-r34, is top-r24's placement with its global routes
+routed again with more of the allocator's corner held back (top-r32), the
+routed ECO's two passes and mending step on those routes (top-r33), and 82
+threshold swaps chosen from top-r33's sign-off. Its sign-off with
+slice-r10-eco's views is SIGNOFF OPEN with 19 checks passing. Setup (+3.5 ps at SS) and hold
+(+0.7 ps at FF) are met. Still missed: 3 pins over the slew limit (the
+north slices' `cfg_ring_log2[2]` inputs and the clock root buffer's input),
+4 clock pins over the clock slew limit at TT in the allocator's corner, a
+static drop of 1.55% on VDD against 1.4% with the ring-pointer macro's
+3 mW, and a slice abstract whose obstructions differ from the one the top
+was laid out with. The drc check's M4.W.3 row stays a limitation of the
+sign-off command. Each miss has its row in signoff/pending with its figure
+and cause.
 
 The frozen design's last layouts are the slice slice-r8-eco (SIGNOFF PASS,
 runs/slice-r8-eco.rst) and the top top-r22 (SIGNOFF OPEN with 26 checks
@@ -67,22 +69,23 @@ Targets and results
 | mutants caught | 85% of 30, 70% of 20 in control logic | not measured, since three runs fail; a diagnostic copy with the bound raised to 16 caught 29 of 30 and 19 of 20 | runs/layout-2.rst |
 | coverage | 90% of lines and branches | not measured, since three runs fail | slice-r10-eco sign-off |
 | core clock, slice | 850 MHz at SS | setup +4.2 ps (feedthroughs), +21.2 ps (registers); hold +1.5 ps | slice-r10-eco sign-off (runs/layout-2.rst) |
-| slice utilization, routed | 54% | **missed:** 54.01% | slice-r10-eco (146 x 98 um), `make check-outline` |
-| SLVT share | at most 32% per level | slice 6.1%, top 6.8% | `make check-vt` on slice-r10-eco and top-r33 |
+| core clock, top | 850 MHz at SS | setup +3.5 ps; hold +0.7 ps (FF) | top-r34 sign-off (runs/layout-2.rst) |
+| slice utilization, routed | 54% | **missed:** 54.01%; 198 buffers and inverters one size down gave 53.98% but left 472 routing violations (slice-r11, not kept) | slice-r10-eco (146 x 98 um), `make check-outline`; runs/layout-2.rst |
+| SLVT share | at most 32% per level | slice 6.1%, top 7.0% | `make check-vt` on slice-r10-eco and top-r34 |
 | slice cells (plan) | about 21,000 | 34,100 placed | slice-r10-eco |
-| top cells (plan) | about 17,000 | 59,012 placed | top-r33 |
+| top cells (plan) | about 17,000 | 59,012 placed | top-r34 |
 | channels between slices | at most 10 um | 7.8 um | top floorplan |
 | slice static IR drop | 0.6% per rail | 0.29% (VDD), 0.26% (VSS) | slice-r10-eco sign-off |
 | slice slew | 320 ps | worst 280 ps | slice-r10-eco sign-off |
 | slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; bench, coverage, mutants and gatesim are open on the pool read bound | slice-r10-eco, with `--record` |
 | top global routing | no overflow | 11 gcells over capacity after the corner's reserves, not repaired on their routes (top-r32); top-r24's own routes had none | runs/layout-2.rst |
-| top detailed routing | no violation | 0 violations, and 0 after each pass of the routed ECO and its mending step | top-r33 (runs/layout-2.rst) |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; slack, electrical, clocks, ir and macros fail on the misses above, now rows of signoff/pending; bench, coverage, mutants, gatesim, drc and levels are open | top-r33 with slice-r10-eco, with `--record` |
-| top static IR drop | 1.4% per rail | **missed:** 1.55% (VDD), VSS within; with 3 mW for the ring-pointer macro | top-r33 sign-off |
-| flat timing, both levels | setup and hold met | **missed:** setup -51.1 ps (SS), hold -22.5 ps (SS) and -24.6 ps (FF) | `make check-flat-timing` on top-r33 and slice-r10-eco |
-| idle cell power | at most 15% of full load | **missed:** 37.9% (21.43 mW idle, 56.61 mW steady) | `make check-idle-power` on top-r33 and slice-r10-eco |
-| latency bounds on the routed netlist | 9 and 7 cycles | passes in the check's own traffic: pool read 4 to 7 cycles at each slice's pins, credit 3 cycles | `make check-latency` on top-r33 and slice-r10-eco |
-| scan shift through every chain | all chains shift | passes: 20 chains at the top with the slices' netlists (40,615 flops), four per slice (7,102 flops) | `make check-scan-shift` on top-r33 and slice-r10-eco |
+| top detailed routing | no violation | 0 violations, and 0 after each pass of the routed ECO and its mending step; the final swaps keep every wire | top-r33 and top-r34 (runs/layout-2.rst) |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 19 checks pass; electrical, clocks, ir and macros are open on the misses above, and bench, coverage, mutants, gatesim, drc and levels as before, each with its row in signoff/pending | top-r34 with slice-r10-eco, with `--record` |
+| top static IR drop | 1.4% per rail | **missed:** 1.55% (VDD), VSS within; with 3 mW for the ring-pointer macro | top-r34 sign-off |
+| flat timing, both levels | setup and hold met | **missed:** setup -29.4 ps (SS), hold -10.1 ps (SS) and -15.0 ps (FF) | `make check-flat-timing` on top-r34 and slice-r10-eco |
+| idle cell power | at most 15% of full load | **missed:** 37.9% (21.43 mW idle, 56.62 mW steady) | `make check-idle-power` on top-r34 and slice-r10-eco |
+| latency bounds on the routed netlist | 9 and 7 cycles | passes in the check's own traffic: pool read 4 to 7 cycles at each slice's pins, credit 3 cycles | `make check-latency` on top-r34 and slice-r10-eco |
+| scan shift through every chain | all chains shift | passes: 20 chains at the top with the slices' netlists (40,615 flops), four per slice (7,102 flops) | `make check-scan-shift` on top-r34 and slice-r10-eco |
 | four-state reset run | no unknown control output | passes (40 outputs, 16 clock gates) | `make check-xprop` at d31ca53 |
 
 Using it
@@ -107,7 +110,7 @@ Other targets:
 | target | what |
 |---|---|
 | `make slice-place`, `slice-cts`, `slice-grt`, `slice-route`, `slice-final`, `slice-abstract` | slice flow stages, with the ECO's threshold swaps before fill (flow/cbuf_slice/eco_swaps.tcl, generated by scripts/eco/vt_swaps.tcl from the sign-off's timing), and its views (8 threads) |
-| `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-abstract` | top flow stages, with the global routes routed again with more of the allocator's corner held back before detailed routing (flow/mastic_cbuf/alloc_reroute.tcl; `TOP_ALLOC_REROUTE=0` leaves it out), the routed ECO in two passes, its threshold swaps and the mending step before fill (flow/mastic_cbuf/eco_route.tcl, eco_mend.tcl), and its views (6 threads); `TOP_ECO_MEND=0` leaves out the mending step, and `TOP_ROUTED_ECO=0` runs the threshold swaps of flow/mastic_cbuf/eco_swaps.tcl alone (none for layout 2) |
+| `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-abstract` | top flow stages, with the global routes routed again with more of the allocator's corner held back before detailed routing (flow/mastic_cbuf/alloc_reroute.tcl; `TOP_ALLOC_REROUTE=0` leaves it out), the routed ECO in two passes, its threshold swaps, the mending step and a last set of threshold swaps before fill (flow/mastic_cbuf/eco_route.tcl, eco_mend.tcl, eco_swaps_3.tcl), and its views (6 threads); `TOP_ECO_MEND=0` leaves out the mending step, and `TOP_ROUTED_ECO=0` runs the threshold swaps of flow/mastic_cbuf/eco_swaps.tcl alone (none for layout 2) |
 | `make top-alloc-reroute` | the global routing stage's result routed again with the corner's reserves, which `make top-route` runs once after each run of that stage |
 | `make signoff` | both levels from their sources to GDS, `signoff run` at each level, then the own checks |
 | `make views` | hand-off views of both levels in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and an SDC for each mode (`LEVEL.sdc`, `LEVEL_shift.sdc`) that a plain STA session reads on its own (doc/budgets.rst, section Hand-off SDC) |
@@ -150,39 +153,41 @@ Open points
   bound, so three runs fail and coverage and mutants are not measured. The
   mutants of a diagnostic copy with the bound raised to 16 are in
   runs/layout-2.rst.
-- **Top of layout 2.** top-r33 is not signed off (runs/layout-2.rst,
-  sections The allocator's corner and The routed ECO on top-r32). Global
-  placement packs the allocator's link table and the slices' link
-  multiplexers into the corner of the column east of the free list, and
-  detailed routing of the flow's own global routes stalls there (top-r24).
-  The flow now routes the global routing stage's result again with 40% of
-  M2-M3 and 30% of M4-M5 held back in that corner alone, and detailed
-  routing completes. The detours cost 104.8 ps of setup and 47.6 ps of hold
-  at global routing, and the routed ECO's two passes and mending step
-  repaired them on the routed database: setup -8.8 ps, hold -7.8 ps at FF,
-  4 pins over the slew limit and 4 clock pins in the corner over the clock
-  slew limit at TT remain at sign-off. The ECO timed the top with slice-r9's
-  views, since slice-r10 was laid out while it ran. Threshold swaps from
-  this sign-off's timing, a root buffer for the clock net, and the top laid
-  out from its floorplan with slice-r10's abstract (which would also clear
-  the abstract's implant obstructions from the macros check) have not been
-  tried. Spreading the corner at placement instead cost 68 to 273 ps at
-  global routing (top-r25, top-r29, top-r30), and the reserves in the global
-  routing stage itself made its incremental routing run without end
-  (top-r31). Those are options of the flow, off by default
-  (`TOP_ALLOC_RESERVE`, `TOP_ALLOC_PAD`, `TOP_ALLOC_DENSITY`).
+- **Top of layout 2.** top-r34 is not signed off (runs/layout-2.rst,
+  sections The allocator's corner, The routed ECO on top-r32 and Threshold
+  swaps after the mending step). Global placement packs the allocator's
+  link table and the slices' link multiplexers into the corner of the
+  column east of the free list, and detailed routing of the flow's own
+  global routes stalls there (top-r24). The flow now routes the global
+  routing stage's result again with 40% of M2-M3 and 30% of M4-M5 held back
+  in that corner alone, and detailed routing completes. The detours cost
+  104.8 ps of setup and 47.6 ps of hold at global routing. The routed ECO's
+  two passes and mending step, then threshold swaps chosen from the
+  sign-off's timing, brought them to +3.5 ps and +0.7 ps. The routed edits
+  tried for the rest (a copy of the corner's leaf clock buffers beside their
+  far sinks, larger drivers for `cfg_ring_log2[2]`, the clock root buffer
+  nearer the pin, slice-r10's abstract) left routing violations that the
+  router did not clear (top-r34a, top-r34b), so 3 pins over the slew limit,
+  4 clock pins over the clock slew limit at TT and the macros check's
+  abstract difference remain. A top laid out from its floorplan with
+  slice-r10's abstract has not been tried. Spreading the corner at
+  placement instead cost 68 to 273 ps at global routing (top-r25, top-r29,
+  top-r30), and the reserves in the global routing stage itself made its
+  incremental routing run without end (top-r31). Those are options of the
+  flow, off by default (`TOP_ALLOC_RESERVE`, `TOP_ALLOC_PAD`,
+  `TOP_ALLOC_DENSITY`).
 - **Top IR drop.** With the 3 mW that the requirements give the
   ring-pointer macro, the top's static drop on VDD is 1.55% against 1.4%,
-  at that macro (top-r33). The grid has not been changed.
+  at that macro (top-r34). The grid has not been changed.
 - **Hand-off SDC.** `make views` writes each level's SDC with OpenSTA's
   `write_sdc` from one session with all three corners loaded, so the
   reference register of a port delay is chosen once. The sign-off picks it
   for each corner in a session of its own. On the rebuilt frozen slice the
   worst slack differed by at most 0.71 ps, but slack on port paths by up to
-  33.7 ps (input setup at BC, with 296 ps to spare). On top-r33 and
+  33.7 ps (input setup at BC, with 296 ps to spare). On top-r34 and
   slice-r10-eco, `make check-handoff-sdc` passes at both levels in both
   modes, every figure within 0.01 ps of the constraints read as the flow
-  reads them (the top's worst setup at WC in func is -8.35 ps either way),
+  reads them (the top's worst setup at WC in func is +3.81 ps either way),
   and its bad input fails (`make check-handoff-sdc-selftest`).
 - **Spill rules.** The throughput bounds after a spill and after a burst
   into the pool (interface specification, section Fabric ports) assume that
@@ -197,7 +202,7 @@ Open points
   request fields. The register block samples those fields only when it
   starts an access, which it has done by then; no assertion checks this.
 - **drc, M4.W.3.** The drc check at the top reports 448 M4.W.3 markers
-  (top-r15 to top-r22), all of them the slices' M4 via pads on the supply
+  (top-r15 to top-r34), all of them the slices' M4 via pads on the supply
   bars of the register files inside the slices. These macros are black
   boxes with no layout. The slice's own drc draws their LEF bars and passes,
   but the top's does not draw the macros nested in a hardened slice,
@@ -206,15 +211,16 @@ Open points
   `make check-nested-drc` stands in for it. It runs the flow deck's M4 rules
   (M4.W.1 to M4.W.3, M4.W.5, M4.S.1, M4.S.2) on a copy of the top GDS with
   the bars drawn, clipped to the macro's M4 blockage. It gave 0 markers on
-  top-r8, top-r15, top-r19 and top-r22, and 20,416 M4.W.3 markers on top-r8's
+  top-r8, top-r15, top-r19, top-r22, top-r33 and top-r34 (where the drc
+  check again reported 448), and 20,416 M4.W.3 markers on top-r8's
   GDS as it is, which is its bad input. M4.S.3 to M4.S.5 are left out of it,
   since the routed top breaks them in thousands of places with or without
   the bars and the sign-off counts them as rules that stock blocks break too.
 - **Idle power, flat timing and the bus plan** fail on layout 2 as on the
-  frozen design (top-r33 with slice-r10-eco: 37.9% of full load against
-  15%, flat setup -51.1 ps and hold -24.6 ps at FF, 330 of 464
-  feedthroughs under 95% on M6; top-r22 gave 38.0%, -75.1 ps, -15.9 ps and
-  322). doc/idle_power.rst plans the idle power fix; its prototype
+  frozen design (top-r34 with slice-r10-eco: 37.9% of full load against
+  15%, flat setup -29.4 ps and hold -15.0 ps at FF; top-r33, whose routes
+  top-r34 keeps, had 330 of 464 feedthroughs under 95% on M6; top-r22 gave
+  38.0%, -75.1 ps, -15.9 ps and 322). doc/idle_power.rst plans the idle power fix; its prototype
   (eco/idle_power.patch, `make eco-idle-copy`) still applies to the
   current checkout but has not been taken through layout.
 - The bench does not reach the read queue's link step (the `link_step`
@@ -230,8 +236,10 @@ Open points
   its port (constant_outputs.tcl).
 - The clock port drives its 30 fF net through the SDC's BUFx2 driving cell.
   The sign-off credits none of that pin's early and late spread as common
-  path (51 ps on top-r10's worst setup path). On top-r33 the net reaches
-  the root buffer at 321.3 ps against the 320 ps slew limit. A root buffer
-  at the port ahead of the clock tree has not been tried.
+  path (51 ps on top-r10's worst setup path). On top-r34 the net reaches
+  the root buffer at 321.3 ps against the 320 ps slew limit. Moving the
+  root buffer 10 um nearer the pin left routing violations on its output net
+  (top-r34a). A root buffer at the port ahead of the clock tree has not been
+  tried.
 - The cell counts exceed the plan's estimates: 34,100 placed per slice at
   the lowest allowed channel count, and about 46,000 synthesized at the top.
