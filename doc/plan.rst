@@ -231,10 +231,10 @@ SPILL. The slice leaves SPILL for POOL when its count after all of the cycle's
 updates is zero, its pool tail is full and its local quota has no room. In
 every other case with a count of zero the channel stays in SPILL: with no local
 room the next flit opens a new episode that goes on filling a partly filled
-tail, and once the tail's flits have been read with the count still zero, the
-tail is released and the channel goes to LOCAL. Without this rule a channel
-could leave a partly filled reserve segment behind and stop every other
-spilling channel of its slice.
+tail, and once the tail's flits have been read, the tail is released and the
+channel goes to LOCAL if its count after all of the cycle's updates is zero.
+Without this rule a channel could leave a partly filled reserve segment behind
+and stop every other spilling channel of its slice.
 
 Refill takes pool segments from the tenant's quota while it has room, and
 otherwise from a reserve of one segment for each slice. A spilling channel with

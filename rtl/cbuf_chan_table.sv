@@ -146,6 +146,10 @@ module cbuf_chan_table
   //  - Ingress and refill change the spill count. The steps add up, and the
   //    channel leaves SPILL for POOL only when the sum is zero, the refilled
   //    tail is full and the local quota has no room.
+  //  - Egress releases the pool tail while ingress spills a flit. A channel
+  //    in SPILL goes to LOCAL on the release only when its spill count is
+  //    zero before and after all of the cycle's updates, so the spilled flit
+  //    keeps it in SPILL.
   //  - A release of the pool tail meets a refill append into a new segment.
   //    The append starts a new pool part.
   //  - Egress issue and a hop resolution write the pool head. Egress has
@@ -254,7 +258,7 @@ module cbuf_chan_table
                     (pool_head_base[i] == resolve_from) && (pool_head_hop[i] != 2'd0);
       release_hit[i] = release_sel[i];
       drain_hit[i] = drain_valid && (drain_channel == CH_W'(i));
-      drain_leave[i] = drain_hit[i] && !((mode[i] == MODE_SPILL) && (spill[i] != '0));
+      drain_leave[i] = drain_hit[i] && !((mode[i] == MODE_SPILL) && ((spill[i] != '0) || (ingress_sel[i] && ingress_spill)));
       refill_new_part[i] = refill_hit[i] && (!pool_held[i] || drain_hit[i]);
       tail_seen_hit[i] = tail_seen_valid && (tail_seen_channel == CH_W'(i));
       tail_moved[i] = (ingress_sel[i] && ingress_pool_tail_we) || refill_hit[i] || drain_hit[i];
