@@ -31,10 +31,10 @@ the design we have:
 * an AXI4-Lite master on ``clk_axil`` with random skew between AW and W and
   random ``bready`` and ``rready``, a monitor of the handshakes, and a model of
   the read-write registers.
-* the memory model, with random AW, W and AR readies, B responses delayed by up
-  to a set number of cycles, read data returned as early as the protocol allows,
-  gaps between R beats, R data held back while a test asks, and SLVERR on B
-  or R at a set rate.
+* the memory model, with random AW, W and AR readies, B responses and read data
+  delayed by a number of cycles drawn from a set range (read data by default as
+  early as the protocol allows), gaps between R beats, R data held back while a
+  test asks, and SLVERR on B or R at a set rate.
 
 The clocks come from one process. ``clk_axil`` toggles on every rising edge of
 ``clk``, so its rising edges fall on every other ``clk`` edge. The bench drives
@@ -205,14 +205,16 @@ Runs
        after another ``rst_n`` a burst that spills on every slice followed by
        traffic at the ports' rate, then four channels offered exactly their
        capacity with the output stalled and ``crd_ready`` high, each after
-       ``rst_n``
+       ``rst_n``, then 40 attempts from ``rst_n`` in which two flits follow
+       the last refill of a full ring at offsets of 0 to 39 cycles
      - order and data through DRAM, ring addresses, the read-after-response
        and write-after-read-data rules in the memory model, mode and counts in
        ``CH_STATUS`` at each step, POOL mode once the refilled segment is full
        and no DRAM write after it, pool accounting, every flit out after a
        full ring, no flit spilled past a full ring on any channel, LOCAL mode
        and one flit a cycle on every port after a spill, every flit that the
-       capacity covers taken with the output stalled
+       capacity covers taken with the output stalled, order of a flit spilled
+       as the last refilled segment is released
      - R3, R4, R14, S1, S5, model 3, 4, 5, 6, 8, 10
    * - ``+test=credit``
      - full load on eight local channels of every slice, 12 bursts of
@@ -275,7 +277,7 @@ slice 2 channel 10 (number 42) spills alone, and again before channel 11
 (number 43) spills alone, so that the search wraps to each channel of that
 pair.
 
-The spill run ends with three phases that start from ``rst_n``, so that every
+The spill run ends with four phases that start from ``rst_n``, so that every
 tenant quota is 0 and the refill reserve of slice 0 is free. In the first,
 channel 1 of slice 0 (local quota 0) spills one flit, and the memory takes the
 refill read and holds its data back. With the output and ``crd_ready`` held
@@ -342,6 +344,15 @@ every flit it holds, less at most 12 past the scheduler, with SPILL mode
 wherever flits are in DRAM, and some flits must have gone to DRAM. Once the
 output is ready every flit must leave in order, and the channels must end in
 LOCAL mode with the pool free.
+
+In the fourth, channel 0 of slice 0 (local quota 1, tenant quota 1, ring of 16
+flits) takes 24 flits with its output stalled, from a memory with 200 cycles
+of read latency and 20 of write response latency, and its output then gives
+20 flits and stops behind a flit of channel 1 while refill brings back the
+last four. Two more flits of channel 0 are offered 0 to 39 cycles after the
+first read beat of that refill, one offset in each of 40 attempts from
+``rst_n``, so that in one of them the first spills in the cycle in which egress
+releases the last refilled pool segment, and every flit must leave in order.
 
 The pool run also ends with two phases that start from ``rst_n``. In the
 first, channel 0 of slice 0 has a local quota of 16 segments and tenant 1 a
@@ -470,10 +481,10 @@ What is not covered
   one channel and one to write the link table), so no flit changes, and we
   found no traffic that tells the two apart.
 * A pool tail release sends its channel to LOCAL mode unless the channel is in
-  SPILL mode with a nonzero spill count (``cbuf_chan_table``). Forcing the
-  SPILL mode term of that test true is not seen at the ports. The two differ
-  only for a channel that has a nonzero spill count outside SPILL mode, and no
-  such state is reached:
+  SPILL mode with a nonzero spill count or a flit that spills in the same cycle
+  (``cbuf_chan_table``). Forcing the SPILL mode term of that test true is not
+  seen at the ports. The two differ only for a channel that has a nonzero
+  spill count outside SPILL mode, and no such state is reached:
 
   - The count rises from zero only when a flit spills. Ingress spills a flit
     only for a channel in SPILL mode, or on a refused pool allocation, which
@@ -484,14 +495,17 @@ What is not covered
     spills meanwhile.
   - Refill sets POOL mode only with the append that brings the count to zero.
     That append fills word 3 of the tail, so a channel that stays in SPILL mode
-    at a count of zero always has a partly filled tail.
-  - A tail release sets LOCAL mode in SPILL mode only at a count of zero.
-    Ingress keeps the head channel's partly filled tail in a cycle in which a
-    flit of it spills, so the release and a spilled flit never meet. A tail
-    kept for a refused allocation may be released in the cycle in which the
-    flit spills, and then the SPILL mode written by ingress takes priority.
+    at a count of zero without local room has a partly filled tail.
+  - A tail release sets LOCAL mode in SPILL mode only at a count of zero with
+    no flit spilling in the same cycle. Ingress keeps the head channel's
+    partly filled tail in a cycle in which a flit of it spills, but a full
+    refilled tail can be released in that cycle (the spill run's fourth
+    phase), and the channel then stays in SPILL. A tail kept for a refused
+    allocation may be released in the cycle in which the flit spills, and
+    then the SPILL mode written by ingress takes priority.
 
-  On a copy of the RTL with a monitor of that state, no channel had a nonzero
-  count outside SPILL mode in any run or in the stress run with seeds 3 to 8.
+  On a copy of the RTL at 8505854 with a monitor of that state, no channel had
+  a nonzero count outside SPILL mode in any run or in the stress run with seeds
+  3 to 8.
   Of the 4,670 tail releases there, 3,021 were in POOL mode at a count of zero,
   1,299 in SPILL mode with flits in DRAM and 350 in SPILL mode at zero.

@@ -57,6 +57,11 @@ module cbuf_tb;
   localparam int RING_FLITS = 16;                     // ring size at RING_LOG2 4
   localparam int SPILL_RATE_MIN = 990;                // flits per 1000 cycles each way once SPILL has ended
   localparam int TAKE_WAIT = 300;                     // most cycles between two flits that the capacity covers
+  // Spill at the release of the last refilled segment
+  localparam int RELEASE_R_DELAY = 198;               // 200 cycles from AR to the first R beat
+  localparam int RELEASE_B_DELAY = 19;                // 20 cycles from the last W beat to B
+  localparam int RELEASE_OFFSETS = 40;
+  localparam int RELEASE_READY = 77;                  // output ready again, cycles after the first R beat
   // Return to one flit a cycle after a burst into the pool
   localparam int POOL_BURST = 100;                    // flits taken with the output stalled
   localparam int POOL_LOCAL = 64;                     // flits that a local quota of 16 segments covers
@@ -258,7 +263,9 @@ module cbuf_tb;
   int                    mem_aw_ready_pct = 100;
   int                    mem_w_ready_pct = 100;
   int                    mem_ar_ready_pct = 100;
+  int                    mem_b_delay_min = 0;
   int                    mem_b_delay_max = 2;
+  int                    mem_r_delay_min = 0;
   int                    mem_r_delay_max = 2;
   int                    mem_r_gap_pct = 0;
   logic                  mem_r_hold = 0;
@@ -315,7 +322,9 @@ module cbuf_tb;
     .aw_ready_pct (mem_aw_ready_pct),
     .w_ready_pct  (mem_w_ready_pct),
     .ar_ready_pct (mem_ar_ready_pct),
+    .b_delay_min  (mem_b_delay_min),
     .b_delay_max  (mem_b_delay_max),
+    .r_delay_min  (mem_r_delay_min),
     .r_delay_max  (mem_r_delay_max),
     .r_gap_pct    (mem_r_gap_pct),
     .r_hold       (mem_r_hold),
@@ -2783,7 +2792,7 @@ module cbuf_tb;
     logic [31:0] data;
     int latency;
     int beats;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 100000;
 
     // Write responses come late and reads early, as AXI4 allows
     mem_aw_ready_pct = 70;
@@ -2987,6 +2996,7 @@ module cbuf_tb;
     test_spill_full_ring();
     test_spill_under_load();
     test_spill_with_room();
+    test_spill_at_release();
   endtask
 
   // A core reset first, so that every tenant quota is 0 and the reserve of slice 0 is free.
@@ -3131,7 +3141,9 @@ module cbuf_tb;
     mem_aw_ready_pct = 100;
     mem_w_ready_pct = 100;
     mem_ar_ready_pct = 100;
+    mem_b_delay_min = 0;
     mem_b_delay_max = 2;
+    mem_r_delay_min = 0;
     mem_r_delay_max = 2;
     mem_r_gap_pct = 0;
     mem_r_hold = 0;
@@ -3245,6 +3257,64 @@ module cbuf_tb;
     check_stalled(0, 0, 32, "spill with room, full bank");
     check_stalled(0, 1, 32, "spill with room, full bank");
     release_stalled(0, CHANNELS'('b111), beats, "spill with room, full bank");
+  endtask
+
+  // SPILL AT THE RELEASE OF THE LAST REFILLED SEGMENT
+  // Channel 0 of slice 0 refills its ring one pool segment at a time from a slow memory, while
+  // egress reads ahead of a stalled output. Two more flits follow the first read beat of the last
+  // refill at every offset of the sweep, so that in one attempt the first of them spills in the
+  // cycle in which egress releases the last refilled segment.
+  task automatic test_spill_at_release();
+    int beats;
+    int waited;
+    int errors;
+    for (int offset = 0; offset < RELEASE_OFFSETS; offset++) begin
+      string what;
+      what = $sformatf("spill at release, offset %0d", offset);
+      errors = error_count;
+
+      restart_core(4);
+      mem_b_delay_min = RELEASE_B_DELAY;
+      mem_b_delay_max = RELEASE_B_DELAY;
+      mem_r_delay_min = RELEASE_R_DELAY;
+      mem_r_delay_max = RELEASE_R_DELAY;
+      set_channel(0, 0, 1, 1);
+      set_channel(0, 1, 4, 0);
+      set_tenant_quota(1, 1);
+      set_enable(1);
+      beats = mem_read_beats;
+
+      // 4 local, 4 in the pool and 16 in the ring
+      set_ready(0, READY_OFF);
+      send(0, 0, 24);
+      wait_taken(0, 0, 24, what);
+      wait_cycles(100);
+
+      // 20 flits out, then channel 1 waits at the output
+      ready_budget[0] = 20;
+      set_ready(0, READY_ON);
+      wait_received(0, 0, 20, 3000, what);
+      send(0, 1, 1);
+      wait_offered(0, 200, what);
+
+      // First read beat of the last refill
+      waited = 0;
+      while (mem_read_beats - beats <= RING_FLITS - 4 && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (mem_read_beats - beats <= RING_FLITS - 4)
+        fail($sformatf("%s: %0d ring flits read back after 1000 cycles, expected more than %0d", what,
+                       mem_read_beats - beats, RING_FLITS - 4));
+
+      wait_cycles(offset);
+      send(0, 0, 2);
+      wait_cycles(RELEASE_READY - offset);
+      ready_budget[0] = -1;
+      drain(3000, what);
+      if (error_count > errors)
+        $display("NOTE %s: %0d errors", what, error_count - errors);
+    end
   endtask
 
   // CREDITS

@@ -51,7 +51,9 @@ module cbuf_tb_memory
   input  int                     aw_ready_pct,
   input  int                     w_ready_pct,
   input  int                     ar_ready_pct,
+  input  int                     b_delay_min,
   input  int                     b_delay_max,
+  input  int                     r_delay_min,
   input  int                     r_delay_max,
   input  int                     r_gap_pct,
   input  logic                   r_hold,           // take reads but send no R data
@@ -297,7 +299,7 @@ module cbuf_tb_memory
           uncommitted[index] = 1;
         write_beats++;
       end
-      response.due = cycle + longint'($urandom_range(b_delay_max));
+      response.due = cycle + longint'($urandom_range(b_delay_max, b_delay_min));
       response.resp = chance(b_error_pct) ? RESP_SLVERR : RESP_OKAY;
       response.address = burst.address;
       response.beats = burst.beats;
@@ -317,7 +319,7 @@ module cbuf_tb_memory
       read_next[ring] = (slot_of(araddr) + int'(arlen) + 1) % int'(ring_size());
       ring_fill[ring] -= int'(arlen) + 1;
     end
-    due = cycle + 1 + longint'($urandom_range(r_delay_max));
+    due = cycle + 1 + longint'($urandom_range(r_delay_max, r_delay_min));
     for (int beat = 0; beat <= int'(arlen); beat++) begin
       read_beat_t read_beat;
       logic [MEM_ADDR_W-1:0] address;
