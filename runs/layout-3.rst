@@ -1,0 +1,118 @@
+Layout 3: a spill in the cycle that ends SPILL
+==============================================
+
+Layout 3 lays out both levels once more after one change to the slice's
+channel table (195b8a5). A channel in SPILL whose spilled flits had all come
+back went to LOCAL in the cycle in which egress released its last refilled
+pool segment, even when ingress spilled a new flit of that channel in the
+same cycle. The channel then took its next flit into the local bank, and that
+flit left ahead of the spilled one. The release now sends the channel to
+LOCAL only when its spill count is zero before and after all of the cycle's
+updates, as the leaving of SPILL for POOL already did.
+
+The machine was new at the start of this work, with an empty build folder, so
+both levels were built from the committed files.
+
+Bench
+-----
+
+The spill run's fourth phase (ce71b77) fills a ring of 16 flits through a
+pool quota of one segment, from a memory with 200 cycles of read latency, and
+offers two more flits of the channel at 40 offsets after the first read beat
+of its last refill, each from ``rst_n``, with the output stalled behind a flit
+of another channel. On the channel table of 8505854 the spill run fails at
+offset 17 and at no other::
+
+  ERROR cycle 54841: fab0_out channel 0 flit 24: data 0000555300, expected flit 21842
+        (flit 21843 of slice 0 channel 0, 1 places later)
+  ERROR cycle 55032: fab0_out channel 0 flit 25: data 0000553a00, expected flit 21843
+        (tag of flit 21818 of slice 0 channel 0, not held)
+  BENCH FAIL (2 errors, test spill, cycle 79372)
+
+On 195b8a5 it passes at every offset. The spill run grows from 31,738 to
+79,380 cycles, and the 11 runs take about 15 s together (10.7 s before).
+The other runs are unchanged: pool, regs and reset_core still fail on the
+pool read bound alone.
+
+Slice (slice-r12)
+-----------------
+
+``make slice-abstract`` at a070056, 8 threads, from synthesis, 19:26 to
+21:38 UTC (2 h 12 min, with the bench builds sharing the machine). Synthesis
+gave 27,284 cells and 6,284.2 um2. Detailed routing reached 0 violations in
+its eighth iteration (17,223, 3,123, 2,677, 90, 25, 24, 24, 0) in 73 minutes
+at a peak of 20.4 GB. The first sign-off (``signoff run
+signoff/cbuf_slice.toml -j 6``) failed on setup::
+
+  FAIL  slack        35 of 36 items passed
+        fail setup/func/SS: -0.039024 ns (at least 0),
+          u_ingress.u_input.out_data[258]$_DFFE_PP_/QN to _44706_/ENA;
+          33 of 15042 endpoints miss, by 0.527 ns in all
+
+The path is slice-r10's, from the input register's channel bits through the
+head channel's view of the table to a clock gate's enable. Its launching flop
+sits behind a clock gate, so it is clocked 112 ps later than the capturing
+gate, and one NAND2x1 of R threshold drives six loads at 225 ps of slew. The
+sign-off was stopped there. scripts/eco/vt_swaps.tcl moved the 193 L or R
+cells on setup paths under 10 ps at SS in mode func to SL, which in its
+sessions gave +10.5 ps at SS and left hold at +1.4 ps at FF, with no swapped
+cell on a hold path under 1 ps in either mode. It wrote the list as
+flow/cbuf_slice/eco_swaps.tcl (34df258), and the slice was rerun from fill
+(slice-r12-eco). slice-r10-eco's list names cells of its own netlist, so it
+moved to eco/layout2 with top-r34's last swaps (a070056).
+
+Slice (slice-r12-eco)
+---------------------
+
+The fill, final report and views took 25 minutes on 8 threads (21:46 to
+22:11 UTC), with ``ECO: 193 threshold swaps, 0 nets without wires before and
+after``. The sign-off (``signoff run signoff/cbuf_slice.toml -j 6``, 35
+minutes)::
+
+  SIGNOFF OPEN cbuf_slice (not signed off): 24 passed; open: bench, coverage,
+  mutants, gatesim
+  PASS  slack        36 of 36: setup/func/SS +0.010522 ns (ovf_ready to _44773_/ENA),
+                     output_setup/func/SS +0.019855 ns (ft_col_i[167] to ft_col_o[167]),
+                     hold/func/FF +0.001424 ns
+  PASS  electrical   13 of 13: slew/func/SS worst 0.3194 ns (at most 0.32)
+  PASS  ir           VDD 0.286 %, VSS 0.264 % (at most 0.6)
+  PASS  record       23 of 23
+
+The open checks are those of slice-r10-eco, all from the pool read bound:
+``POOL_LAT_MAX`` reads 16 in the pool run and 13 in regs and reset_core
+against 9, so these runs fail on RTL and on both netlists, and coverage and
+mutants are not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-r10-eco
+     - slice-r12-eco
+   * - setup at SS (sign-off)
+     - +4.2 ps (feedthrough), +21.2 ps (registers)
+     - +19.9 ps (feedthrough), +10.5 ps (registers)
+   * - hold at FF (sign-off)
+     - +1.5 ps
+     - +1.4 ps
+   * - worst slew at SS
+     - 280 ps
+     - 319.4 ps
+   * - cells, placed
+     - 34,100
+     - 34,228
+   * - SLVT share (``make check-vt``)
+     - 6.1%
+     - 6.9%
+   * - routed utilization (``make check-outline``)
+     - 54.01%
+     - 54.11%
+   * - static IR drop, VDD and VSS
+     - 0.29% and 0.26%
+     - 0.29% and 0.26%
+
+The utilization is still over the specification's 54%, by 0.11 points, and
+stays a listed miss. ``make check-xprop`` and ``make model-test`` pass on the
+repaired RTL.
+
+.. image:: slice-r12.png
