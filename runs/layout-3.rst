@@ -113,6 +113,59 @@ mutants are not measured.
 
 The utilization is still over the specification's 54%, by 0.11 points, and
 stays a listed miss. ``make check-xprop`` and ``make model-test`` pass on the
-repaired RTL.
+repaired RTL. On slice-r12-eco, ``make check-scan-shift-slice`` passes (four
+chains, 7,102 flops), and the slice's hand-off SDCs, written by the slice's
+lines of ``make views``, pass ``make check-handoff-sdc
+HANDOFF_LEVELS=cbuf_slice`` in both modes, every figure equal to the
+constraints read as the flow reads them (setup +9.40 ps and hold +10.72 ps at
+WC in func).
 
 .. image:: slice-r12.png
+
+Top (top-r35)
+-------------
+
+``make top-final`` at a070056's flow, 6 threads, from the floorplan, started
+at 21:38 UTC against slice-r12's views. The slice was rerun from fill with
+its swaps while the top was placed, so the top's placement and clock tree
+read the views before the swaps, and global routing onwards reads them
+after. The abstract is the same in both, since the swaps keep every shape.
+This is the first top of layout 2 or 3 laid out from its floorplan with the
+abstract that its sign-off reads; top-r34 kept slice-r9's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - figures (the flow's own timing)
+   * - floorplan and placement
+     - 19 min
+     -
+   * - clock tree
+     - 17 min
+     - setup -23.5 ps on 2 endpoints (``mem_wdata``), hold +6.0 ps after
+       1,677 hold buffers
+   * - global routing
+     - 27 min
+     - no overflow, 874,009 um; setup +6.8 ps, hold +6.0 ps after repair
+   * - routes again with the corner's reserves (``make top-alloc-reroute``)
+     - 12 min
+     - no overflow, 893,563 um (top-r32 had 11 gcells over capacity)
+
+Detailed routing started at 22:54 UTC and, as on top-r32, most of its
+violations are in the allocator's corner at first: 23,475 after the first
+iteration (top-r32: 24,556) and 4,349 after the second (top-r32: 4,672).
+Each of these iterations took about 45 to 55 minutes, since the other runs
+of this work shared the machine. At the end of this work the router was in
+its third iteration. Its result, the routed ECO, fill, views and the top's
+sign-off have not run, nor have the own checks that need the routed top
+(flat timing, idle power, latency, the top's scan shift, bus plan, nested
+drc, the top's hand-off SDC).
+
+.. image:: top-r35-grt.png
+
+The picture is top-r35 after global routing (``make top-image
+TOP_STAGE=5_1_grt``): the slices in light blue, the column's macros in
+orange, and the densest placement bins in red, in the north of the column on
+both sides of its small macro there.

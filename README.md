@@ -15,35 +15,48 @@ times in the top level (`mastic_cbuf`).
 ![Routed slice-r10 (layout 2)](runs/slice-r10.png)
 
 **Status: neither level is signed off on the current RTL.** After the
-freeze (902ac61, runs/rtl-freeze.rst) the RTL was changed to repair five
+freeze (902ac61, runs/rtl-freeze.rst) the RTL was changed to repair six
 faults: a spilled flit that waited for ring room in the slice's shared
 overflow path and stopped the slice, a channel that never left SPILL under a
 steady producer, an AXI4-Lite reset during a per-channel access that gave
 the next transaction the old answer, a spilling channel with local room that
-held its port while the output was stalled, and a channel that never left
-POOL under a steady producer. `POOL_LAT_MAX` now counts from the slice's
-request, and the pool read bound counted that way is not met: 16 cycles in
-the bench's pool run against 9. The runs pool, regs and reset_core
-therefore fail on RTL and on netlists, and coverage and mutants, which need
-every run to pass, are not measured. Each of these items has its row in
+held its port while the output was stalled, a channel that never left POOL
+under a steady producer, and a flit spilled in the cycle in which its
+channel's last refilled pool segment was released, which the channel's
+later flits overtook. `POOL_LAT_MAX` now counts from the slice's request,
+and the pool read bound counted that way is not met: 16 cycles in the
+bench's pool run against 9. The runs pool, regs and reset_core therefore
+fail on RTL and on netlists, and coverage and mutants, which need every run
+to pass, are not measured. Each of these items has its row in
 signoff/pending.
 
-Both levels are laid out again on this RTL (layout 2, runs/layout-2.rst).
-The slice, slice-r10-eco, is SIGNOFF OPEN with 23 checks passing; its only
-open checks are bench, coverage, mutants and gatesim, from the pool read
-bound. The top, top-r34, is top-r24's placement with its global routes
-routed again with more of the allocator's corner held back (top-r32), the
-routed ECO's two passes and mending step on those routes (top-r33), and 82
-threshold swaps chosen from top-r33's sign-off. Its sign-off with
-slice-r10-eco's views is SIGNOFF OPEN with 19 checks passing. Setup (+3.5 ps at SS) and hold
-(+0.7 ps at FF) are met. Still missed: 3 pins over the slew limit (the
-north slices' `cfg_ring_log2[2]` inputs and the clock root buffer's input),
-4 clock pins over the clock slew limit at TT in the allocator's corner, a
-static drop of 1.55% on VDD against 1.4% with the ring-pointer macro's
-3 mW, and a slice abstract whose obstructions differ from the one the top
-was laid out with. The drc check's M4.W.3 row stays a limitation of the
-sign-off command. Each miss has its row in signoff/pending with its figure
-and cause.
+Layout 3 (runs/layout-3.rst) lays out both levels on this RTL. The slice,
+slice-r12-eco, is SIGNOFF OPEN with 24 checks passing; its only open checks
+are bench, coverage, mutants and gatesim, from the pool read bound. The top
+is being laid out again from its floorplan against slice-r12's views, with
+slice-r12-eco's from global routing on (top-r35). Its placement, clock tree and global routing ran with no
+gcell over capacity, also after the allocator corner's reserves, and
+detailed routing was in its third iteration at the end of this work, with
+4,349 violations after the second (top-r32 had 4,672 there and reached 0 in
+its eighth). The routed ECO, fill, views and the top's sign-off have not run
+on layout 3.
+
+The last top with a sign-off is top-r34 of layout 2 (runs/layout-2.rst),
+whose slices are of the RTL before the last repair. It is top-r24's
+placement with its global routes routed again with more of the allocator's
+corner held back (top-r32), the routed ECO's two passes and mending step on
+those routes (top-r33), and 82 threshold swaps chosen from top-r33's
+sign-off. Its sign-off with slice-r10-eco's views is SIGNOFF OPEN with 19
+checks passing. Setup (+3.5 ps at SS) and hold (+0.7 ps at FF) are met.
+Still missed: 3 pins over the slew limit (the north slices'
+`cfg_ring_log2[2]` inputs and the clock root buffer's input), 4 clock pins
+over the clock slew limit at TT in the allocator's corner, a static drop of
+1.55% on VDD against 1.4% with the ring-pointer macro's 3 mW, and a slice
+abstract whose obstructions differ from the one the top was laid out with.
+The drc check's M4.W.3 row stays a limitation of the sign-off command. Each
+miss has its row in signoff/pending with its figure and cause. The threshold
+swaps of slice-r10-eco and top-r34's last swaps name cells of those netlists,
+so they are kept in eco/layout2 and run in the flow at 8505854.
 
 The frozen design's last layouts are the slice slice-r8-eco (SIGNOFF PASS,
 runs/slice-r8-eco.rst) and the top top-r22 (SIGNOFF OPEN with 26 checks
@@ -61,32 +74,32 @@ Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| stream throughput, lowest of eight directions | 1,000 flits per 1,000 cycles | 1,000 | bench `+test=workload`, slice-r10-eco sign-off at d31ca53 |
+| stream throughput, lowest of eight directions | 1,000 flits per 1,000 cycles | 1,000 | bench `+test=workload`, slice-r12-eco sign-off at 004dce9 |
 | throughput after a spill | one flit in and one out a cycle once every channel is within its local quota, within the interface specification's bound | 4,000 in and 4,000 out in 4,000 cycles on every port, back in LOCAL within the bound | bench `+test=spill`, same |
 | pool read, request to egress pipeline | at most 9 cycles | **missed:** 16 in the pool run, 13 in regs and reset_core, 9 in the workload | same (`POOL_LAT_MAX`, counted from the slice's request) |
 | dequeue to credit message | at most 7 cycles | 3 | same |
 | testbench runs | all pass | 8 of 11 pass; pool, regs and reset_core fail on the pool read bound | same |
 | mutants caught | 85% of 30, 70% of 20 in control logic | not measured, since three runs fail; a diagnostic copy with the bound raised to 16 caught 29 of 30 and 19 of 20 | runs/layout-2.rst |
-| coverage | 90% of lines and branches | not measured, since three runs fail | slice-r10-eco sign-off |
-| core clock, slice | 850 MHz at SS | setup +4.2 ps (feedthroughs), +21.2 ps (registers); hold +1.5 ps | slice-r10-eco sign-off (runs/layout-2.rst) |
-| core clock, top | 850 MHz at SS | setup +3.5 ps; hold +0.7 ps (FF) | top-r34 sign-off (runs/layout-2.rst) |
-| slice utilization, routed | 54% | **missed:** 54.01%; 198 buffers and inverters one size down gave 53.98% but left 472 routing violations (slice-r11, not kept) | slice-r10-eco (146 x 98 um), `make check-outline`; runs/layout-2.rst |
-| SLVT share | at most 32% per level | slice 6.1%, top 7.0% | `make check-vt` on slice-r10-eco and top-r34 |
-| slice cells (plan) | about 21,000 | 34,100 placed | slice-r10-eco |
-| top cells (plan) | about 17,000 | 59,012 placed | top-r34 |
+| coverage | 90% of lines and branches | not measured, since three runs fail | slice-r12-eco sign-off |
+| core clock, slice | 850 MHz at SS | setup +19.9 ps (feedthroughs), +10.5 ps (registers); hold +1.4 ps (FF) | slice-r12-eco sign-off (runs/layout-3.rst) |
+| core clock, top | 850 MHz at SS | setup +3.5 ps; hold +0.7 ps (FF), with the slices before the last repair | top-r34 sign-off (layout 2, runs/layout-2.rst) |
+| slice utilization, routed | 54% | **missed:** 54.11%; on slice-r10-eco (54.01%), 198 buffers and inverters one size down gave 53.98% but left 472 routing violations (slice-r11, not kept) | slice-r12-eco (146 x 98 um), `make check-outline`; runs/layout-3.rst and runs/layout-2.rst |
+| SLVT share | at most 32% per level | slice 6.9%, top 7.0% | `make check-vt` on slice-r12-eco and top-r34 |
+| slice cells (plan) | about 21,000 | 34,228 placed | slice-r12-eco |
+| top cells (plan) | about 17,000 | 59,012 placed | top-r34 (layout 2) |
 | channels between slices | at most 10 um | 7.8 um | top floorplan |
-| slice static IR drop | 0.6% per rail | 0.29% (VDD), 0.26% (VSS) | slice-r10-eco sign-off |
-| slice slew | 320 ps | worst 280 ps | slice-r10-eco sign-off |
-| slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; bench, coverage, mutants and gatesim are open on the pool read bound | slice-r10-eco, with `--record` |
-| top global routing | no overflow | 11 gcells over capacity after the corner's reserves, not repaired on their routes (top-r32); top-r24's own routes had none | runs/layout-2.rst |
-| top detailed routing | no violation | 0 violations, and 0 after each pass of the routed ECO and its mending step; the final swaps keep every wire | top-r33 and top-r34 (runs/layout-2.rst) |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 19 checks pass; electrical, clocks, ir and macros are open on the misses above, and bench, coverage, mutants, gatesim, drc and levels as before, each with its row in signoff/pending | top-r34 with slice-r10-eco, with `--record` |
-| top static IR drop | 1.4% per rail | **missed:** 1.55% (VDD), VSS within; with 3 mW for the ring-pointer macro | top-r34 sign-off |
-| flat timing, both levels | setup and hold met | **missed:** setup -29.4 ps (SS), hold -10.1 ps (SS) and -15.0 ps (FF) | `make check-flat-timing` on top-r34 and slice-r10-eco |
-| idle cell power | at most 15% of full load | **missed:** 37.9% (21.43 mW idle, 56.62 mW steady) | `make check-idle-power` on top-r34 and slice-r10-eco |
-| latency bounds on the routed netlist | 9 and 7 cycles | passes in the check's own traffic: pool read 4 to 7 cycles at each slice's pins, credit 3 cycles | `make check-latency` on top-r34 and slice-r10-eco |
-| scan shift through every chain | all chains shift | passes: 20 chains at the top with the slices' netlists (40,615 flops), four per slice (7,102 flops) | `make check-scan-shift` on top-r34 and slice-r10-eco |
-| four-state reset run | no unknown control output | passes (40 outputs, 16 clock gates) | `make check-xprop` at d31ca53 |
+| slice static IR drop | 0.6% per rail | 0.29% (VDD), 0.26% (VSS) | slice-r12-eco sign-off |
+| slice slew | 320 ps | worst 319.4 ps | slice-r12-eco sign-off |
+| slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; bench, coverage, mutants and gatesim are open on the pool read bound | slice-r12-eco (runs/layout-3.rst) |
+| top global routing | no overflow | none, before and after the corner's reserves | top-r35 (runs/layout-3.rst) |
+| top detailed routing | no violation | not finished: 23,475 violations after the first iteration and 4,349 after the second; on layout 2, 0 after top-r33's routed ECO | top-r35 (runs/layout-3.rst) |
+| top sign-off | SIGNOFF PASS | not run on layout 3; layout 2 gave SIGNOFF OPEN: 19 checks pass; electrical, clocks, ir and macros are open on the misses above, and bench, coverage, mutants, gatesim, drc and levels as before, each with its row in signoff/pending | top-r34 with slice-r10-eco, with `--record` (layout 2) |
+| top static IR drop | 1.4% per rail | **missed:** 1.55% (VDD), VSS within; with 3 mW for the ring-pointer macro | top-r34 sign-off (layout 2) |
+| flat timing, both levels | setup and hold met | **missed:** setup -29.4 ps (SS), hold -10.1 ps (SS) and -15.0 ps (FF) | `make check-flat-timing` on top-r34 and slice-r10-eco (layout 2) |
+| idle cell power | at most 15% of full load | **missed:** 37.9% (21.43 mW idle, 56.62 mW steady) | `make check-idle-power` on top-r34 and slice-r10-eco (layout 2) |
+| latency bounds on the routed netlist | 9 and 7 cycles | passes in the check's own traffic: pool read 4 to 7 cycles at each slice's pins, credit 3 cycles | `make check-latency` on top-r34 and slice-r10-eco (layout 2) |
+| scan shift through every chain | all chains shift | passes: four chains of the slice (7,102 flops); at the top, 20 chains with the slices' netlists (40,615 flops) on layout 2 | `make check-scan-shift-slice` on slice-r12-eco; `make check-scan-shift` on top-r34 and slice-r10-eco |
+| four-state reset run | no unknown control output | passes (40 outputs, 16 clock gates) | `make check-xprop` at a070056 |
 
 Using it
 --------
@@ -153,6 +166,14 @@ Open points
   bound, so three runs fail and coverage and mutants are not measured. The
   mutants of a diagnostic copy with the bound raised to 16 are in
   runs/layout-2.rst.
+- **Top of layout 3.** top-r35 is laid out from the top's floorplan with the
+  slice abstract that its sign-off reads (top-r34 kept slice-r9's, which the
+  macros check found to differ). Its detailed routing had not finished at the end of this
+  work; the routed ECO, fill, views, sign-off and the own checks that need
+  the routed top (flat timing, idle power, latency, scan shift of the top,
+  bus plan, nested drc, the top's hand-off SDC) are still to run, and the
+  threshold swaps after the mending step (flow/mastic_cbuf/eco_swaps_3.tcl)
+  are empty until its sign-off's timing asks for them.
 - **Top of layout 2.** top-r34 is not signed off (runs/layout-2.rst,
   sections The allocator's corner, The routed ECO on top-r32 and Threshold
   swaps after the mending step). Global placement packs the allocator's
@@ -169,8 +190,7 @@ Open points
   nearer the pin, slice-r10's abstract) left routing violations that the
   router did not clear (top-r34a, top-r34b), so 3 pins over the slew limit,
   4 clock pins over the clock slew limit at TT and the macros check's
-  abstract difference remain. A top laid out from its floorplan with
-  slice-r10's abstract has not been tried. Spreading the corner at
+  abstract difference remain. Spreading the corner at
   placement instead cost 68 to 273 ps at global routing (top-r25, top-r29,
   top-r30), and the reserves in the global routing stage itself made its
   incremental routing run without end (top-r31). Those are options of the
@@ -188,7 +208,9 @@ Open points
   slice-r10-eco, `make check-handoff-sdc` passes at both levels in both
   modes, every figure within 0.01 ps of the constraints read as the flow
   reads them (the top's worst setup at WC in func is +3.81 ps either way),
-  and its bad input fails (`make check-handoff-sdc-selftest`).
+  and its bad input fails (`make check-handoff-sdc-selftest`). On
+  slice-r12-eco it passes in both modes with the same agreement (setup
+  +9.40 ps at WC in func).
 - **Spill rules.** The throughput bounds after a spill and after a burst
   into the pool (interface specification, section Fabric ports) assume that
   no other slice spills meanwhile. A channel returns to the bank only while
