@@ -133,12 +133,14 @@ Runs
    * - ``+test=reset_lite``
      - local, pool and spill traffic with random back-pressure and credits,
        ``rst_axil_n`` three times (a write in flight, a read in flight, idle),
-       then 24 times just after a ``CH_CFG`` write is taken, with a
-       ``TENANT_QUOTA`` read or write offered across the release
+       a write and a read of an unmapped address, then 24 times just after a
+       ``CH_CFG`` write is taken, with a ``TENANT_QUOTA`` read or write offered
+       across the release
      - traffic and credit messages go on during the reset, no response to a
        dropped request, registers keep their values, first-cycle acceptance,
-       the access across the release answered with OKAY and the register's
-       value, or applied
+       SLVERR on B and on R for the unmapped address with read data 0 and no
+       register changed, the access across the release answered with OKAY and
+       the register's value, or applied
      - resets
    * - ``+test=regs``
      - every register, five data patterns, partial strobes, unmapped and

@@ -1933,6 +1933,12 @@ module cbuf_tb;
     if (lite_dropped < 2)
       fail($sformatf("reset_lite: %0d transactions were in flight at rst_axil_n, expected 2", lite_dropped));
 
+    // After the resets, an unmapped address answers SLVERR on B and on R, with read data 0,
+    // and changes no register.
+    reg_write(16'h0018, 32'hFFFF_FFFF);
+    reg_read(16'h0018, data);
+    check_model_registers("after an unmapped write");
+
     // rst_axil_n while the core merges a CH_CFG write, then a TENANT_QUOTA access across the release
     for (int length = 1; length <= 2; length++)
       for (int offset = 0; offset < 6; offset++) begin
