@@ -155,7 +155,10 @@ Open points
   registered partition signals. That is not designed. The bench checks the
   bound, so three runs fail and coverage and mutants are not measured. The
   mutants of a diagnostic copy with the bound raised to 16 are in
-  runs/layout-2.rst.
+  runs/layout-2.rst. While the three runs fail, a check that only they make
+  catches no fault. SLVERR on B, which only regs and reset_core checked, is
+  now also checked in reset_lite (runs/bench-lite-errors.rst). The other
+  checks made only by these three runs have not been listed or moved.
 - **Top flow.** Global placement packs the allocator's link table and the
   slices' link multiplexers into the corner of the column east of the free
   list, and on layout 2 detailed routing of the global routing stage's own
